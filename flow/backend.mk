@@ -10,7 +10,7 @@ CTS_BALANCE_TOLERANCE ?= 15
 
 # timing repair, in ps; hold is repaired again at the fast corner alone
 SETUP_MARGIN ?= 10
-HOLD_MARGIN ?= 15
+HOLD_MARGIN ?= 25
 HOLD_CORNER ?= fast
 
 # routing; at 0.25 the global route overflowed only at the dispatch queues' pin fronts, with 25% usage overall

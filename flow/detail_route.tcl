@@ -7,6 +7,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1
 
+# a copy of the routed database before antenna repair, kept even when a later step fails
+write_db [file rootname $::env(OUT_DB)]_unrepaired.odb
+
 # antennas
 set rounds 0
 while {[check_antennas -report_file $::env(REPORT_DIR)/detail_route_antennas.rpt] && $rounds < 3} {

@@ -108,15 +108,19 @@ foreach inst $banks {
 }
 
 # order table: two facing pairs in the south centre, backed against the store
+# The upper bank of a pair starts one whole row above the lower one's top edge: abutted, the upper
+# bank's rd_out[0] pin, 48 nm above its edge, broke M4 spacing against the lower bank's obstruction.
 set order_east_x [expr {$store_west_x - $back_gap - $order_width}]
 set order_west_x [expr {$order_east_x - $order_channel - $order_width}]
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set order_pitch [expr {(ceil($order_height / $row_height) + 1) * $row_height}]
 set index 0
 foreach inst $order_banks {
   set row [expr {1 - $index / 2}]
   if {$index % 2 == 0} {
-    place_macro_at $inst $order_west_x [expr {$y0 + $row * $order_height}] MY
+    place_macro_at $inst $order_west_x [expr {$y0 + $row * $order_pitch}] MY
   } else {
-    place_macro_at $inst $order_east_x [expr {$y0 + $row * $order_height}] R0
+    place_macro_at $inst $order_east_x [expr {$y0 + $row * $order_pitch}] R0
   }
   incr index
 }
