@@ -22,6 +22,30 @@ over the whole block for the chip's command and geometry-broadcast routes. The a
 obstruction on every block-owned M7 track and none on the top-owned ones. M8 and M9 carry the block's power
 straps, and the power pins ``VDD`` and ``VSS`` are on M9.
 
+Power
+-----
+
+The M9 straps run north-south, 1.6 um wide on a 10.8 um pitch, with ``VDD`` centred at x = 6.36 um and
+``VSS`` at x = 3.16 um plus multiples of the pitch. The chip's bump array over the block is not fixed, so the
+block's static drop is computed with each rail fed at twelve points on its own M9 straps, 54 um apart in both
+directions, and the ``VSS`` points half a pitch east of the ``VDD`` points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 6.36, 60.36, 114.36
+     - 27, 81, 135, 189
+   * - ``VSS``
+     - 35.56, 89.56, 143.56
+     - 27, 81, 135, 189
+
+Points rather than whole straps are fed because feeding a strap along its length hides the strap's own
+drop. The block is the only level, so the whole 3% of 0.63 V per rail is its own.
+
 Clocks
 ------
 

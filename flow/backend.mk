@@ -17,7 +17,14 @@ HOLD_CORNER ?= fast
 ROUTING_ADJUSTMENT ?= 0.15
 ROUTE_ITERATIONS ?= 64
 ROUTE_THREADS ?= 8
-ROUTE_TIMEOUT ?= 10800
+# detailed routing took just over three hours on eight threads of a slower host
+ROUTE_TIMEOUT ?= 21600
+
+# ECO on the routed database, timed on its extracted wires; markers that outlived the full route's
+# iterations are not cleared by more, so the ECO's own route stops sooner
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 10
+ECO_ROUTE_ITERATIONS ?= 20
 
 # finishing and views
 FILL_CELLS ?= $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -30,7 +37,7 @@ GDS_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_LENGTH CTS_BALANCE_TOLERANCE \
-  SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS CORNERS
+  SETUP_MARGIN HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ITERATIONS ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS CORNERS
 
 CTS_SETTINGS := CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS=$(CTS_BUFFERS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
   CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MAX_WIRE_LENGTH=$(CTS_MAX_WIRE_LENGTH) \
@@ -39,10 +46,11 @@ REPAIR_SETTINGS := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 HOLD_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) HOLD_CORNER=$(HOLD_CORNER)
 ROUTE_SETTINGS := ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) $(REPAIR_SETTINGS)
 DETAIL_ROUTE_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 FINISH_SETTINGS := FILL_CELLS=$(FILL_CELLS)
-BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha repair.sha repair_hold.sha global_route.sha detail_route.sha finish.sha gds.sha views.sha)
+BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha finish.sha gds.sha views.sha)
 
-.PHONY: cts repair repair_hold global_route detail_route route finish gds views clean_backend
+.PHONY: cts repair repair_hold global_route detail_route route eco finish gds views clean_backend
 
 cts: $(BUILD)/cts.odb
 repair: $(BUILD)/repair.odb
@@ -50,6 +58,7 @@ repair_hold: $(BUILD)/repair_hold.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 route: detail_route
+eco: $(BUILD)/eco.odb
 finish: $(FINAL).odb
 gds: $(FINAL).gds
 views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v \
@@ -61,6 +70,7 @@ $(STAMPS)/repair.sha: private SETTINGS += $(REPAIR_SETTINGS)
 $(STAMPS)/repair_hold.sha: private SETTINGS += $(HOLD_SETTINGS)
 $(STAMPS)/global_route.sha: private SETTINGS += $(ROUTE_SETTINGS)
 $(STAMPS)/detail_route.sha: private SETTINGS += $(DETAIL_ROUTE_SETTINGS)
+$(STAMPS)/eco.sha: private SETTINGS += $(ECO_SETTINGS)
 $(STAMPS)/finish.sha: private SETTINGS += $(FINISH_SETTINGS)
 
 $(STAMPS)/cts.sha: flow/cts.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_place.odb $(FUNC_SDC) FORCE
@@ -93,11 +103,19 @@ $(BUILD)/detail_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route,$(BUILD)/global_route.odb)
 
+# the last setup and hold misses, repaired on the routed database and routed again incrementally
+$(STAMPS)/eco.sha: flow/eco.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb $(FUNC_SDC) FORCE
+	$(stamp)
+$(BUILD)/eco.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/eco.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	$(call openroad_stage,eco,$(BUILD)/detail_route.odb)
+
 # final database with its DEF, netlist, parasitics and constraints beside it
-$(STAMPS)/finish.sha: flow/finish.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb $(FUNC_SDC) FORCE
+$(STAMPS)/finish.sha: flow/finish.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb $(FUNC_SDC) FORCE
 	$(stamp)
 $(FINAL).odb: $(STAMPS)/finish.sha
-	$(call openroad_stage,finish,$(BUILD)/detail_route.odb)
+	$(call openroad_stage,finish,$(BUILD)/eco.odb)
 
 $(STAMPS)/gds.sha: flow/gds.py $(FINAL).odb FORCE
 	$(stamp)
