@@ -82,6 +82,15 @@ the figure was not taken.
      - 0
      - 2 router markers
      - 16,854 (50%)
+   * - 08
+     - trial netlist, core 160 x 209 um, RTL freeze
+     - finish, GDS and the whole sign-off
+     - +9.2
+     - 0
+     - -7.0
+     - 0
+     - 0 router markers
+     - 17,235 (51.6%)
 
 Records
 -------
@@ -95,3 +104,4 @@ Records
    05_global_route
    06_detail_route
    07_scratch_route
+   08_first_pass

@@ -7,56 +7,81 @@ cluster that has credit, and sends descriptors and patch constants to eight 144-
 table emits API-order tokens to primitive reassembly. The block is implemented flat in ASAP7 at 850 MHz as
 the level `tpr`, with 20 SRAM macros.
 
-![placed layout](runs/img/tpr_placed.png)
+![routed layout](runs/img/tpr_routed.png)
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, `design_review.rst`,
 `models.rst`, `verification.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model and protocol models are complete for the
-base revision, and the flow reaches global routing with timing met at both corners. Detailed routing
-converged to two router markers, but its database was lost when the stage exited with an error (run 06), so
-no GDS exists yet and the whole sign-off run has not been made. The weighted-balancing revision `tpr_wb` is
-not built. What is open is listed below and in `signoff/pending`.
+The design is **not signed off**. Run 08 took the base revision from synthesis to a routed GDS with zero router
+markers, and the whole `signoff run` was made on it in both modes at the slow, typical and fast corners. It
+failed on hold at FF (two SRAM write-data pins, -7.0 ps), on slew at SS (132 pins), and on static IR drop
+(9.8% on VDD, 11.9% on VSS). The project's own checks all passed on it. An ECO stage that repairs the slew and
+hold misses on the routed database has been added to the flow after that run. Every miss is listed in
+`signoff/pending`. The weighted-balancing revision `tpr_wb` is not built.
 
 ## Targets and results
 
 Figures at the slow corner rest on the SRAM macros' typical-only views and are estimates. "Run" names the
-record in `runs/` and the commit that holds it.
+record in `runs/` and the commit that holds it. Sign-off figures are from `signoff run` on the run 08 GDS.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.176 ns, slack >= 0 | +10.7 ps after repair on global routes (estimate) | 05, 071ac91 |
-| Hold at FF | slack >= 0 with 8 ps uncertainty | +12.4 ps after repair on global routes (estimate) | 05, 071ac91 |
-| Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | bench `workload`, a3fbcc9 |
-| Intake to cluster port | <= 14 cycles | 13 | bench `latency`, a3fbcc9 |
-| Outline | rectangle 1.3 times taller than wide | die 164.16 x 213.30 um (1.299) | 04, 520d579 |
-| Utilization | tpr_wb at 54%, base near 50% | base 50% after hold repair | 05, 071ac91 |
-| Pins by edge, macro orientation, pin channels, M7 obstructions | as the specification | `check_floorplan` passes | 04, 41192af (CI) |
-| Scan | 16 chains within 5% | 16 chains of 653 to 654 flops, shift simulated | own check on run 04's placement |
-| SLVT share | <= 28% of cells | 2.0% | 05, 071ac91 |
-| Placed instances | about 48,000 | 56,956 synthesized, 60,000 movable at placement, 71,295 after repair on global routes | 02 and 05 |
-| Layers | signals M1 to M7, top's M7 tracks free, M8 and M9 power | every routed shape clear of the 855 obstructions, no signal on M8 or M9 (database lost afterwards) | 06 |
-| Clock at port registers | within 5% of the period of the mean arrival | 82.5 ps at an `in_` register at SS, against 58.8 (own check, estimated parasitics); open | 06 |
-| Static IR drop | <= 3% per rail at SS | not measured yet | |
+| Core clock, setup in every mode and corner, 5% OCV | 1.176 ns, slack >= 0 | +9.2 ps at SS, +140.5 at TT, +212.1 at FF (estimate) | 08 |
+| Hold in every mode and corner | slack >= 0 with 8 ps uncertainty | -7.0 ps at FF on two SRAM `wdata_in` pins; +34.3 at SS, +14.1 at TT (estimate) | 08 |
+| Slew, capacitance | Liberty's and the SDC's limits | 132 pins over 320 ps at SS (worst 384 ps), 7 at TT, 6 at FF | 08 |
+| Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 08 (sign-off `goals`) |
+| Intake to cluster port | <= 14 cycles | 13 | 08 (sign-off `goals`) |
+| Outline | rectangle 1.3 times taller than wide | die 164.16 x 213.30 um (1.299), 35,015 um2 | 04, 520d579 |
+| Utilization | `tpr_wb` at 54%, base near 50% | base 51.6% routed; `tpr_wb` estimated at 54.1% | 08 (`check_cells`) |
+| Pins by edge, macro orientation, pin channels, M7 obstructions | as the specification | `check_floorplan` passes | CI |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains of 653 to 654 flops, flush shifted through all 16 on the final netlist | 08 (`check_scan_shift`) |
+| Four-state control outputs after reset | none unknown | none | 08 (`check_four_state`) |
+| SLVT share | <= 28% of cells | 1.9% | 08 (`check_cells`) |
+| Placed instances | about 48,000 | 56,936 synthesized, 75,741 standard cells routed, 12,231 of them hold buffers | 08 |
+| Layers | signals M1 to M7, top's M7 tracks free, M8 and M9 power | no routed shape on a top track, no signal on M8 or M9 | 08 (`check_m7_tracks`) |
+| Clock at port registers | within 5% of the period of the mean arrival | 53.2 ps at a `cl_` register at SS, against 58.8 (extracted) | 08 (`check_port_clocks`) |
+| Static IR drop | <= 3% per rail at SS | 9.8% VDD, 11.9% VSS (estimate, with the macros at 2.6 times the specification's power) | 08 |
+| Equivalence, structure, crossings, LVS, routing, grid | sign-off | pass | 08 |
 | Coverage | 90% of lines and branches | pass (bench coverage 100% lines, 99.7% branches) | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 caught, with two survivors listed in `doc/verification.rst` | CI |
-| Sign-off | SIGNOFF PASS | not run whole yet | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on hold, slew and IR drop | 08 |
+
+## RTL freeze
+
+The RTL is frozen for the base revision from this commit on. After freeze, an RTL change needs a reason from
+a report, a review or a failing test.
+
+The outline is frozen with it. It is sized from the base's cell area after clock tree and hold repair
+(10,300 um2 in run 03), grown by 8% for the weighted-balancing logic, with the 20 macros (6,929 um2), at 54%
+utilization and 1.3 times taller than wide:
+
+| Item | Value |
+|---|---|
+| Die | 164.16 x 213.30 um, 35,015 um2 |
+| Core | 159.84 x 208.98 um, 33,403 um2 |
+| Base cell area, routed (run 08) | 10,306 um2 of cells and taps, 51.6% with the macros |
+| `tpr_wb` estimate | 10,306 x 1.08 + 6,929 = 18,060 um2, 54.1% |
+
+The routed base came out 6 um2 above the run 03 figure that sized the outline, so the estimate for `tpr_wb`
+lies 0.1 point above 54%.
 
 ## Open
 
-- Detailed routing must be run again (run 06): the stage exited with an error after routing to two
-  markers, and its database was removed. Finishing, GDS, views, the whole `signoff run` in both modes and
-  the own checks on the final database follow it. No routed timing figure is claimed here.
-- The port registers' clock arrival lies up to 82.5 ps from the mean at SS, above 5% of the period
-  (`signoff/pending`).
-- `SUB_LANES` stays at 4. Two lanes come nearest the planned 48,000 instances (56,226 against 56,956
-  synthesized cells), but the testbench's directed pick cases are written for four lanes (run 02).
+- Hold at FF misses by 7.0 ps on two constant-store SRAM write-data pins, and 132 pins break the slew limit at
+  SS. The ECO stage added after run 08 repairs both on the routed database; its result has not been through
+  sign-off yet.
+- Static IR drop is 9.8% on VDD and 11.9% on VSS, worst at the east dispatch-queue macros, with 12 feed points
+  a rail 54 um apart (integration notes). signoff adds the specification's macro power to the macros'
+  Liberty power, and the fakeram views' placeholder clock energy makes each macro draw 4.4 to 6.2 mW, so the
+  analysis runs at 138 mW against about 53 mW with the specification's macro figures. The mean cell drop is
+  3.3% even so, and the grid (1.6 um M8 and M9 straps on a 10.8 um pitch, single-track M7 straps) is the next
+  work.
 - The weighted-balancing revision `tpr_wb` is not built. Its rules, including the rescaling during a weight
   reload, are in the specification, and its cases are in the verification test plan.
-- RTL freeze is not declared yet. The outline is already sized from the base's measured cell area.
-- Static IR drop has not been computed, so the M7 and M8/M9 strap pitches are not yet verified against 3%.
+- `SUB_LANES` stays at 4. Two lanes come nearest the planned 48,000 instances (56,226 against 56,936
+  synthesized cells), but the testbench's directed pick cases are written for four lanes (run 02).
 
 ## Tools
 
@@ -73,6 +98,7 @@ it.
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage; the flow through global placement and scan stitching; the early sign-off on the placed database; the floorplan and scan check, and its check on broken inputs |
 | `make synth`, `make floorplan`, ..., `make place` | the flow stage by stage, into `build/tpr/` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/tpr.toml` and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS, ECO included, then `signoff run signoff/tpr.toml` and the project's own checks |
+| `make own-checks`, `make own-checks-negative` | the project's own checks on the latest database, and each of them on broken inputs |
 
 `build/` is not committed. Each stage is rerun only when the content of its inputs changes.
