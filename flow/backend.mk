@@ -46,11 +46,12 @@ REPAIR_SETTINGS := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 HOLD_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) HOLD_CORNER=$(HOLD_CORNER)
 ROUTE_SETTINGS := ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) $(REPAIR_SETTINGS)
 DETAIL_ROUTE_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_ROUTE_SETTINGS := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 FINISH_SETTINGS := FILL_CELLS=$(FILL_CELLS)
-BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha finish.sha gds.sha views.sha)
+BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha eco_route.sha finish.sha gds.sha views.sha)
 
-.PHONY: cts repair repair_hold global_route detail_route route eco finish gds views clean_backend
+.PHONY: cts repair repair_hold global_route detail_route route eco eco_route finish gds views clean_backend
 
 cts: $(BUILD)/cts.odb
 repair: $(BUILD)/repair.odb
@@ -59,6 +60,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 route: detail_route
 eco: $(BUILD)/eco.odb
+eco_route: $(BUILD)/eco_route.odb
 finish: $(FINAL).odb
 gds: $(FINAL).gds
 views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v \
@@ -71,6 +73,7 @@ $(STAMPS)/repair_hold.sha: private SETTINGS += $(HOLD_SETTINGS)
 $(STAMPS)/global_route.sha: private SETTINGS += $(ROUTE_SETTINGS)
 $(STAMPS)/detail_route.sha: private SETTINGS += $(DETAIL_ROUTE_SETTINGS)
 $(STAMPS)/eco.sha: private SETTINGS += $(ECO_SETTINGS)
+$(STAMPS)/eco_route.sha: private SETTINGS += $(ECO_ROUTE_SETTINGS)
 $(STAMPS)/finish.sha: private SETTINGS += $(FINISH_SETTINGS)
 
 $(STAMPS)/cts.sha: flow/cts.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_place.odb $(FUNC_SDC) FORCE
@@ -106,16 +109,21 @@ $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 # the last setup and hold misses, repaired on the routed database and routed again incrementally
 $(STAMPS)/eco.sha: flow/eco.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb $(FUNC_SDC) FORCE
 	$(stamp)
-$(BUILD)/eco.odb: private THREADS = $(ROUTE_THREADS)
-$(BUILD)/eco.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,eco,$(BUILD)/detail_route.odb)
 
+$(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb FORCE
+	$(stamp)
+$(BUILD)/eco_route.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/eco_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
+$(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
+	$(call openroad_stage,eco_route,$(BUILD)/eco.odb)
+
 # final database with its DEF, netlist, parasitics and constraints beside it
-$(STAMPS)/finish.sha: flow/finish.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb $(FUNC_SDC) FORCE
+$(STAMPS)/finish.sha: flow/finish.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_route.odb $(FUNC_SDC) FORCE
 	$(stamp)
 $(FINAL).odb: $(STAMPS)/finish.sha
-	$(call openroad_stage,finish,$(BUILD)/eco.odb)
+	$(call openroad_stage,finish,$(BUILD)/eco_route.odb)
 
 $(STAMPS)/gds.sha: flow/gds.py $(FINAL).odb FORCE
 	$(stamp)

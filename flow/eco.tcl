@@ -71,22 +71,5 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
-if {[dict size $touched] > 0} {
-  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-}
-if {![design_is_routed -verbose]} {
-  fail "nets left unrouted after the ECO"
-}
-if {[check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt]} {
-  puts "eco: antenna violations remain after the ECO"
-}
-
-# timing after the ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/after.spef
-foreach corner $corners {
-  read_spef -corner $corner $eco_dir/after.spef
-}
-report_corners "routed, after the ECO"
 report_design_area
 write_stage
