@@ -94,6 +94,18 @@ Sign-off on the run 08 GDS
          fail drop/VSS: 11.855 % (at most 3), 74.7 mV at g_cluster[5].u_queue.u_memory.u_macro
    PASS  routing      6 of 6 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       10 of 13 items passed
+         fail port_skew/func/SS/clk: 0.060178 ns (at most 0.0588),
+              g_cluster[0].u_port.head_first_index[4]$_DFF_P_/CLK at 0.4211, mean 0.361; 1 of 2137 port registers over
+         fail slew/func/TT: 95.637 ps (at most 60), g_cluster[7].u_port.cl_valid$_SDFF_PN0_/CLK; 5 of 10455 pins over
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL tpr (not signed off): 24 passed; failed: ir, slack, clocks, electrical, record;
+         not applicable: frozen, antenna, rebuilt, levels, faults
 
 Worst slack by mode and corner, in ps:
 
@@ -144,4 +156,11 @@ The project's own checks on this database, with ``make own-checks``:
    check_port_clocks: pass port_clock_offset_ps 53.2
    check_m7_tracks: pass m7_top_track_shapes 0 m8_m9_signal_shapes 0
 
-The port-clock figure is on the extracted parasitics, at a ``cl_`` register at SS, against 58.8 ps.
+The port-clock figure is on the extracted parasitics, at a ``cl_`` register at SS, against 58.8 ps. The own
+check takes each register's clock midway between its early and late arrival, and sign-off, which found one
+register 1.4 ps over the limit, is the judge. The clock slew miss is on ``clknet_4_5_0_clk_regs``, a level-4
+net that drives 13 leaf buffers, two SRAM clock buffers and the register ``g_cluster[7].u_port.cl_valid``
+41 um east of its driver. Neither clock miss is repaired by the ECO stage.
+
+The DRC deck ran on 75 of the die's 374 windows, and its 31,495 markers lie in 15 rules that stock blocks break
+too. The record check failed because ``runs/signoff.csv`` did not exist yet.

@@ -16,8 +16,9 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, 
 
 The design is **not signed off**. Run 08 took the base revision from synthesis to a routed GDS with zero router
 markers, and the whole `signoff run` was made on it in both modes at the slow, typical and fast corners. It
-failed on hold at FF (two SRAM write-data pins, -7.0 ps), on slew at SS (132 pins), and on static IR drop
-(9.8% on VDD, 11.9% on VSS). The project's own checks all passed on it. An ECO stage that repairs the slew and
+failed on hold at FF (two SRAM write-data pins, -7.0 ps), on slew at SS (132 pins), on the clock at the port
+registers (one register 1.4 ps over) and clock slew (5 pins at TT), and on static IR drop (9.8% on VDD, 11.9%
+on VSS). The project's own checks all passed on it. An ECO stage that repairs the slew and
 hold misses on the routed database has been added to the flow after that run. Every miss is listed in
 `signoff/pending`. The weighted-balancing revision `tpr_wb` is not built.
 
@@ -41,12 +42,13 @@ record in `runs/` and the commit that holds it. Sign-off figures are from `signo
 | SLVT share | <= 28% of cells | 1.9% | 08 (`check_cells`) |
 | Placed instances | about 48,000 | 56,936 synthesized, 75,741 standard cells routed, 12,231 of them hold buffers | 08 |
 | Layers | signals M1 to M7, top's M7 tracks free, M8 and M9 power | no routed shape on a top track, no signal on M8 or M9 | 08 (`check_m7_tracks`) |
-| Clock at port registers | within 5% of the period of the mean arrival | 53.2 ps at a `cl_` register at SS, against 58.8 (extracted) | 08 (`check_port_clocks`) |
+| Clock at port registers | within 5% of the period of the mean arrival | 60.2 ps at one of 2,137 port registers at SS, against 58.8 (sign-off); 53.2 ps in `check_port_clocks` | 08 |
+| Clock slew | 60 ps | 95.6 ps at TT on 5 of 10,455 clock pins | 08 |
 | Static IR drop | <= 3% per rail at SS | 9.8% VDD, 11.9% VSS (estimate, with the macros at 2.6 times the specification's power) | 08 |
 | Equivalence, structure, crossings, LVS, routing, grid | sign-off | pass | 08 |
 | Coverage | 90% of lines and branches | pass (bench coverage 100% lines, 99.7% branches) | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 caught, with two survivors listed in `doc/verification.rst` | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on hold, slew and IR drop | 08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed, ir, slack, clocks, electrical and record failed | 08 |
 
 ## RTL freeze
 
@@ -72,6 +74,8 @@ lies 0.1 point above 54%.
 - Hold at FF misses by 7.0 ps on two constant-store SRAM write-data pins, and 132 pins break the slew limit at
   SS. The ECO stage added after run 08 repairs both on the routed database; its result has not been through
   sign-off yet.
+- One port register is clocked 60.2 ps after the mean arrival (58.8 allowed), and five clock pins on one
+  level-4 net of the tree see 95.6 ps of slew at TT. Neither is repaired by the ECO stage.
 - Static IR drop is 9.8% on VDD and 11.9% on VSS, worst at the east dispatch-queue macros, with 12 feed points
   a rail 54 um apart (integration notes). signoff adds the specification's macro power to the macros'
   Liberty power, and the fakeram views' placeholder clock energy makes each macro draw 4.4 to 6.2 mW, so the
