@@ -91,6 +91,15 @@ the figure was not taken.
      - 0
      - 0 router markers
      - 17,235 (51.6%)
+   * - 09
+     - run 08 routed database, ECO of 43 cells
+     - ECO route (crashed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17,238 (51.6%)
 
 Records
 -------
@@ -105,3 +114,4 @@ Records
    06_detail_route
    07_scratch_route
    08_first_pass
+   09_eco

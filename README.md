@@ -19,7 +19,8 @@ markers, and the whole `signoff run` was made on it in both modes at the slow, t
 failed on hold at FF (two SRAM write-data pins, -7.0 ps), on slew at SS (132 pins), on the clock at the port
 registers (one register 1.4 ps over) and clock slew (5 pins at TT), and on static IR drop (9.8% on VDD, 11.9%
 on VSS). The project's own checks all passed on it. An ECO stage that repairs the slew and
-hold misses on the routed database has been added to the flow after that run. Every miss is listed in
+hold misses on the routed database has been added to the flow after that run, but its routing session
+crashed (run 09), so no database after the ECO exists. Every miss is listed in
 `signoff/pending`. The weighted-balancing revision `tpr_wb` is not built.
 
 ## Targets and results
@@ -72,8 +73,8 @@ lies 0.1 point above 54%.
 ## Open
 
 - Hold at FF misses by 7.0 ps on two constant-store SRAM write-data pins, and 132 pins break the slew limit at
-  SS. The ECO stage added after run 08 repairs both on the routed database; its result has not been through
-  sign-off yet.
+  SS. The ECO stage repairs both on the routed database (3 hold buffers, 38 slew buffers), but its detailed
+  route was first killed for lack of memory and then stopped with a segmentation fault (run 09).
 - One port register is clocked 60.2 ps after the mean arrival (58.8 allowed), and five clock pins on one
   level-4 net of the tree see 95.6 ps of slew at TT. Neither is repaired by the ECO stage.
 - Static IR drop is 9.8% on VDD and 11.9% on VSS, worst at the east dispatch-queue macros, with 12 feed points
