@@ -88,3 +88,8 @@ min = 2000
 [[goal]]
 figure = "bench_intake_to_port_cycles"
 max = 14
+
+# outline frozen at RTL freeze: die 164.16 x 213.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 35016
