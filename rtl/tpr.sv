@@ -1,7 +1,7 @@
 module tpr
   import tpr_pkg::*;
 #(
-  parameter int SUB_LANES = 4
+  parameter int SUB_LANES = 2
 ) (
   input  logic                         clk,
   input  logic                         axi_phase,

@@ -107,7 +107,6 @@ module tpr_arbiter
   logic [CLUSTERS-1:0] credit_pin;
   logic [CLUSTERS-1:0] done_valid_pin;
   logic [CLUSTERS-1:0][COST_W-1:0] done_cost_pin;
-  logic done_pin_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,15 +118,21 @@ module tpr_arbiter
     end
   end
 
-  tpr_clock_gate u_done_pin_gate (
-    .clk(clk),
-    .enable(|cl_done_valid),
-    .test_enable(test_enable),
-    .gated_clk(done_pin_clk)
-  );
+  // One gate for each cluster, enabled by its own valid, so that no input port reaches a gate
+  // enable through an OR tree of eight ports.
+  for (genvar k = 0; k < CLUSTERS; k++) begin : g_done_pin
+    logic done_pin_clk;
 
-  always_ff @(posedge done_pin_clk) begin
-    done_cost_pin <= cl_done_cost;
+    tpr_clock_gate u_done_pin_gate (
+      .clk(clk),
+      .enable(cl_done_valid[k]),
+      .test_enable(test_enable),
+      .gated_clk(done_pin_clk)
+    );
+
+    always_ff @(posedge done_pin_clk) begin
+      done_cost_pin[k] <= cl_done_cost[k];
+    end
   end
 
   // c6 completions
