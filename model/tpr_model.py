@@ -481,3 +481,123 @@ class OrderRoom:
             raise OverflowError(f"order table holds {self.held} tokens")
         self.token_register = int(picked)
         return self.room
+
+
+# weighted balancing (tpr_wb)
+
+WEIGHT_BITS = 4
+WEIGHT_RESET = 0x11111111
+RELOAD_HOLD = 2
+OKAY = 0b00
+SLVERR = 0b10
+
+
+def weights_of(word, clusters=CLUSTERS):
+    return [word >> (WEIGHT_BITS * k) & 0xF for k in range(clusters)]
+
+
+def word_of(weights):
+    return sum(w << (WEIGHT_BITS * k) for k, w in enumerate(weights))
+
+
+def weight_write(old, data, strobe):
+    """WEIGHT after an AXI4-Lite write and its response; a write that leaves every weight zero is refused."""
+    merged = old
+    for byte in range(4):
+        if strobe >> byte & 1:
+            mask = 0xFF << (8 * byte)
+            merged = merged & ~mask | data & mask
+    if merged == 0:
+        return old, SLVERR
+    return merged, OKAY
+
+
+class WeightedArbiter(Arbiter):
+    """The pick loop of tpr_wb.
+
+    Beside each unscaled load the loop keeps a scaled load, charged with the
+    batch cost times the cluster's weight and decremented by completions scaled
+    the same way. A weight write takes effect at the next edge and holds the
+    pick for that edge and the one after. At each held edge every scaled load
+    is reloaded as weight times unscaled load, after the completions of that
+    edge, and the waiting batch and the registered completions are scaled again
+    with the new weights.
+    """
+
+    def __init__(self, clusters=CLUSTERS, init_credit=INIT_CREDIT, queue_words=QUEUE_WORDS):
+        self.weights = [1] * clusters
+        self._weights_pending = None
+        super().__init__(clusters, init_credit, queue_words)
+
+    def reset(self):
+        super().reset()
+        self.scaled_load = [0] * self.clusters
+        self.hold = 0
+        self.error_scaled_underflow = [False] * self.clusters
+        self._done_scaled = [0] * self.clusters
+        self._batch = None
+        self._batch_scaled = [0] * self.clusters
+
+    @property
+    def weight_word(self):
+        return word_of(self.weights if self._weights_pending is None else self._weights_pending)
+
+    def write(self, data, strobe=0xF):
+        """AXI4-Lite write of WEIGHT, in force from the next edge; returns the response."""
+        merged, response = weight_write(self.weight_word, data, strobe)
+        if response == OKAY:
+            self._weights_pending = weights_of(merged, self.clusters)
+        return response
+
+    def restore(self):
+        """Both resets together: every weight back to 1, with the same reload as a write."""
+        self._weights_pending = weights_of(WEIGHT_RESET, self.clusters)
+
+    def eligible(self, batch, order_room=True):
+        return [k for k in super().eligible(batch, order_room) if self.weights[k]]
+
+    def scale(self, batch):
+        return [w * batch.cost for w in self.weights]
+
+    def choose(self, batch, order_room=True):
+        if self.hold:
+            return None
+        if batch is not self._batch:
+            self._batch = batch
+            self._batch_scaled = self.scale(batch)
+        candidates = self.eligible(batch, order_room)
+        if not candidates:
+            return None
+        return min(candidates, key=lambda k: (self.scaled_load[k] + self._batch_scaled[k], k))
+
+    def update(self, batch, chosen, credit_returned, done_cost, words_freed):
+        held = self.hold > 0
+        for k in range(self.clusters):
+            scaled = self.scaled_load[k] + (self._batch_scaled[k] if chosen == k else 0) - self._done_scaled[k]
+            if scaled < 0:
+                scaled = 0
+                self.error_scaled_underflow[k] = True
+            self.scaled_load[k] = scaled
+        super().update(batch, chosen, credit_returned, done_cost, words_freed)
+        if held:
+            self.scaled_load = [w * load for w, load in zip(self.weights, self.load)]
+            if self._batch is not None:
+                self._batch_scaled = self.scale(self._batch)
+            self.hold -= 1
+        for k in range(self.clusters):
+            if self.scaled_load[k] > LOAD_MAX:
+                raise OverflowError(f"cluster {k} scaled load {self.scaled_load[k]} exceeds {LOAD_BITS} bits")
+
+    def clock(self, batch=None, credit_pins=None, done_pins=None, words_freed=None, order_room=True):
+        if self._weights_pending is not None:
+            self.weights = self._weights_pending
+            self._weights_pending = None
+            self.hold = RELOAD_HOLD
+        if batch is None:
+            self._batch = None
+        done_pins = done_pins or [0] * self.clusters
+        chosen = super().clock(batch, credit_pins, done_pins, words_freed, order_room)
+        if chosen is not None:
+            self._batch = None
+        self._done_scaled = [w * cost for w, cost in zip(self.weights, self._done_registered)]
+        return chosen

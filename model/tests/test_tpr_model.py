@@ -349,6 +349,157 @@ class Order(unittest.TestCase):
         self.assertTrue(table.room)
 
 
+class Weights(unittest.TestCase):
+    def batch(self, cost):
+        return m.Batch(False, [m.Item(patch(), 0, 0, cost, False)])
+
+    def drain(self, arbiter, outstanding, edges=6):
+        """Returns every outstanding completion at once, then lets the loop settle."""
+        done = [sum(costs) for costs in outstanding]
+        arbiter.clock(done_pins=done)
+        for _ in range(edges):
+            arbiter.clock()
+
+    def test_register(self):
+        self.assertEqual(m.weights_of(m.WEIGHT_RESET), [1] * 8)
+        self.assertEqual(m.word_of([0, 1, 2, 3, 4, 5, 6, 15]), 0xF6543210)
+        self.assertEqual(m.weight_write(0x11111111, 0x0000000F, 0x1), (0x1111110F, m.OKAY))
+        self.assertEqual(m.weight_write(0x00000011, 0x00000000, 0x1), (0x00000011, m.SLVERR))
+        self.assertEqual(m.weight_write(0x00000011, 0x00000000, 0x0), (0x00000011, m.OKAY))
+        self.assertEqual(m.weight_write(0x00001100, 0x00000000, 0x1), (0x00001100, m.OKAY))
+        self.assertEqual(m.weight_write(0x11111111, 0, 0xF), (0x11111111, m.SLVERR))
+
+    def test_refused_write_keeps_weights(self):
+        arbiter = m.WeightedArbiter()
+        self.assertEqual(arbiter.write(0, 0xF), m.SLVERR)
+        arbiter.clock(self.batch(10))
+        self.assertEqual(arbiter.weight_word, m.WEIGHT_RESET)
+        self.assertEqual(arbiter.hold, 0)
+
+    def test_scaled_pick(self):
+        arbiter = m.WeightedArbiter()
+        arbiter.write(m.word_of([3, 2, 2, 4, 5, 6, 7, 8]))
+        for _ in range(2):
+            arbiter.clock()
+        batch = self.batch(100)
+        self.assertEqual(arbiter.clock(batch), 1)
+        self.assertEqual((arbiter.load[1], arbiter.scaled_load[1]), (100, 200))
+        self.assertEqual(arbiter.clock(self.batch(100)), 2)
+        self.assertEqual(arbiter.clock(self.batch(100)), 0)
+        self.assertEqual(arbiter.scaled_load[:4], [300, 200, 200, 0])
+        picks = [arbiter.clock(self.batch(100)) for _ in range(3)]
+        self.assertEqual(picks, [1, 2, 3])
+
+    def test_zero_weight_masks_the_cheapest(self):
+        arbiter = m.WeightedArbiter()
+        arbiter.write(m.word_of([0, 1, 1, 1, 1, 1, 1, 1]))
+        picks = [arbiter.clock(self.batch(50)) for _ in range(12)]
+        self.assertEqual(picks[:2], [None, None])
+        self.assertNotIn(0, picks)
+        self.assertEqual(picks[2:9], [1, 2, 3, 4, 5, 6, 7])
+
+    def test_hold_is_two_edges(self):
+        arbiter = m.WeightedArbiter()
+        batch = self.batch(10)
+        self.assertEqual(arbiter.clock(batch), 0)
+        arbiter.write(0x22222222)
+        picks = [arbiter.clock(self.batch(10)) for _ in range(3)]
+        self.assertEqual(picks, [None, None, 1])
+        self.assertEqual(arbiter.scaled_load[:2], [20, 20])
+
+    def weight_change(self, before, after):
+        """A batch waits at the pick through the write and completions are in flight."""
+        arbiter = m.WeightedArbiter()
+        arbiter.write(m.word_of([before] * 8))
+        arbiter.clock()
+        arbiter.clock()
+        outstanding = [[] for _ in range(8)]
+        for k in range(4):
+            cost = 300 + 100 * k
+            chosen = arbiter.clock(self.batch(cost))
+            self.assertEqual(chosen, k)
+            outstanding[k].append(cost)
+        waiting = self.batch(1000)
+        arbiter.enable = 0
+        arbiter.clock(waiting)
+        arbiter.clock(waiting, done_pins=[300, 0, 0, 0, 0, 0, 0, 0])
+        outstanding[0].pop()
+        arbiter.write(m.word_of([after] * 8))
+        arbiter.clock(waiting, done_pins=[0, 400, 0, 0, 0, 0, 0, 0])
+        outstanding[1].pop()
+        arbiter.clock(waiting, done_pins=[0, 0, 500, 0, 0, 0, 0, 0])
+        outstanding[2].pop()
+        arbiter.enable = 0xFF
+        self.assertEqual(arbiter.clock(waiting), 0)
+        outstanding[0].append(1000)
+        self.assertEqual(arbiter.scaled_load[0], after * 1000)
+        self.assertEqual(arbiter.scaled_load[3], after * 600)
+        self.drain(arbiter, outstanding)
+        self.assertEqual(arbiter.load, [0] * 8)
+        self.assertEqual(arbiter.scaled_load, [0] * 8)
+        self.assertFalse(any(arbiter.error_load_underflow) or any(arbiter.error_scaled_underflow))
+
+    def test_weight_change_15_to_1(self):
+        self.weight_change(15, 1)
+
+    def test_weight_change_1_to_15(self):
+        self.weight_change(1, 15)
+
+    def test_completion_during_the_reload_reaches_both_loads(self):
+        arbiter = m.WeightedArbiter()
+        self.assertEqual(arbiter.clock(self.batch(700)), 0)
+        arbiter.write(0x33333333)
+        arbiter.clock(done_pins=[200, 0, 0, 0, 0, 0, 0, 0])
+        arbiter.clock()
+        self.assertEqual((arbiter.load[0], arbiter.scaled_load[0]), (700, 2100))
+        arbiter.clock()
+        self.assertEqual((arbiter.load[0], arbiter.scaled_load[0]), (500, 1500))
+
+    def test_restore_reloads(self):
+        arbiter = m.WeightedArbiter()
+        arbiter.write(0x000000F0)
+        arbiter.clock()
+        arbiter.clock()
+        self.assertEqual(arbiter.clock(self.batch(40)), 1)
+        self.assertEqual(arbiter.scaled_load[1], 600)
+        arbiter.restore()
+        self.assertEqual(arbiter.weight_word, m.WEIGHT_RESET)
+        arbiter.clock()
+        self.assertEqual(arbiter.scaled_load[1], 40)
+
+    def test_random_writes_leave_no_scaled_load(self):
+        rng = __import__("random").Random(5)
+        for trial in range(40):
+            arbiter = m.WeightedArbiter(clusters=4)
+            outstanding = [[] for _ in range(4)]
+            pins = [[] for _ in range(4)]
+            waiting = None
+            for edge in range(200):
+                if rng.random() < 0.08:
+                    arbiter.write(rng.randrange(1 << 16), rng.randrange(16))
+                done = [0] * 4
+                for k in range(4):
+                    if outstanding[k] and rng.random() < 0.3:
+                        done[k] = outstanding[k].pop(0)
+                if waiting is None and rng.random() < 0.6:
+                    waiting = self.batch(rng.randrange(6, 9800))
+                chosen = arbiter.clock(waiting, done_pins=done)
+                if chosen is not None:
+                    self.assertNotEqual(arbiter.weights[chosen], 0)
+                    outstanding[chosen].append(waiting.cost)
+                    waiting = None
+                if arbiter.hold == 0 and edge > 3:
+                    for k in range(4):
+                        registered = arbiter._done_registered[k] + arbiter._done_pins[k]
+                        in_flight = sum(outstanding[k]) + registered
+                        self.assertEqual(arbiter.load[k], in_flight)
+                        self.assertEqual(arbiter.scaled_load[k], arbiter.weights[k] * arbiter.load[k])
+            self.drain(arbiter, outstanding)
+            self.assertEqual(arbiter.load, [0] * 4, trial)
+            self.assertEqual(arbiter.scaled_load, [0] * 4, trial)
+            self.assertFalse(any(arbiter.error_scaled_underflow), trial)
+
+
 class Vectors(unittest.TestCase):
     def test_committed_vectors_match_the_model(self):
         path = Path(__file__).resolve().parents[2] / "tests" / "cases" / "cost_vectors.hex"
