@@ -8,17 +8,20 @@ LIMIT ?= 300
 
 tpr_protocol_FLAGS := --deadlock-detection stuck
 tpr_pick_loop_FLAGS := --deadlock-detection stuttering
+tpr_wb_reload_FLAGS := --deadlock-detection stuttering
 
-.PHONY: all check protocol pick-loop mutants clean
+.PHONY: all check protocol pick-loop wb-reload mutants clean
 .SECONDARY:
 
 all: check
 
-check: protocol pick-loop
+check: protocol pick-loop wb-reload
 
 protocol: $(OUT)/tpr_protocol.pass
 
 pick-loop: $(OUT)/tpr_pick_loop.pass
+
+wb-reload: $(OUT)/tpr_wb_reload.pass
 
 $(OUT):
 	mkdir -p $@
@@ -59,6 +62,10 @@ mutants: | $(OUT)
 	$(call mutant,tpr_pick_loop,STAGING_SLACK,2,staging overrun)
 	$(call mutant,tpr_pick_loop,ORDER_MARGIN,1,order table overrun)
 	$(call mutant,tpr_pick_loop,PROBE_TABLE_FULL,true,invariant "order table never fills" failed)
+	$(call mutant,tpr_wb_reload,RELOAD,false,invariant "drained loop has zero scaled load" failed)
+	$(call mutant,tpr_wb_reload,RESCALE_WAITING,false,scaled load below zero)
+	$(call mutant,tpr_wb_reload,RELOAD_AFTER_DONE,false,invariant "drained loop has zero scaled load" failed)
+	$(call mutant,tpr_wb_reload,ZERO_WEIGHT_MASKED,false,batch given to a cluster at weight zero)
 
 clean:
 	rm -rf $(OUT)
