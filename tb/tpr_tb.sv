@@ -6,6 +6,7 @@ module tpr_tb;
 
   localparam int MAX_CYCLES = 60000;
   localparam int MAX_ERRORS = 20;
+  localparam int FULL_BATCH_COST = 1300;
 
   // pins
   logic clk = 1'b1;
@@ -161,7 +162,9 @@ module tpr_tb;
     int items;
     int cost;
     int beats;
+    int words;
     int intake;
+    int pick_low;
     int cluster;
     int token_cluster;
     int token_edge;
@@ -193,6 +196,8 @@ module tpr_tb;
   int cull_count = 0;
   int epoch_edge = 0;
   int current_threshold = 32'h200;
+  int sub_lanes = 0;
+  bit probing = 1'b0;
   int latency_max = 0;
   int latency_samples = 0;
   int split_latency_max = 0;
@@ -413,8 +418,10 @@ module tpr_tb;
     b.first_index = 0;
     b.items = p1 >= 0 ? 2 : 1;
     b.cost = patches[p0].cost + (p1 >= 0 ? patches[p1].cost : 0);
-    b.beats = 2 * b.items;
+    b.beats = batch_beats(1'b0, b.items);
+    b.words = batch_words(1'b0, b.items);
     b.intake = patches[p0].intake;
+    b.pick_low = -1;
     b.cluster = -1;
     b.token_cluster = -1;
     b.token_edge = -1;
@@ -434,16 +441,18 @@ module tpr_tb;
     int n;
     n = 1 << patches[p].split_log2;
     patches[p].first_batch = batches.size();
-    patches[p].batch_count = (n + SUB_LANES - 1) / SUB_LANES;
-    for (int first = 0; first < n; first += SUB_LANES) begin
+    patches[p].batch_count = split_batch_count(patches[p].split_log2, sub_lanes);
+    for (int first = 0; first < n; first += sub_lanes) begin
       b.patch0 = p;
       b.patch1 = -1;
       b.split = 1'b1;
       b.first_index = first;
-      b.items = (n - first) < SUB_LANES ? (n - first) : SUB_LANES;
+      b.items = split_batch_items(patches[p].split_log2, first, sub_lanes);
       b.cost = b.items * (patches[p].cost >> patches[p].split_log2);
-      b.beats = b.items + 1;
+      b.beats = batch_beats(1'b1, b.items);
+      b.words = batch_words(1'b1, b.items);
       b.intake = patches[p].intake;
+      b.pick_low = -1;
       b.cluster = -1;
       b.token_cluster = -1;
       b.token_edge = -1;
@@ -658,11 +667,11 @@ module tpr_tb;
         return 1'b0;
       end
     end else begin
-      if (j % SUB_LANES != 0 || j >= (1 << patches[p].split_log2)) begin
+      if (j % sub_lanes != 0 || j >= (1 << patches[p].split_log2)) begin
         fail($sformatf("cluster %0d: split batch of id %h starts at sub-patch %0d", k, id, j));
         return 1'b0;
       end
-      b = patches[p].first_batch + j / SUB_LANES;
+      b = patches[p].first_batch + j / sub_lanes;
     end
     if (batches[b].first_beat >= 0) begin
       fail($sformatf("cluster %0d: batch %0d (id %h) arrives again, first seen at cluster %0d", k, b, id,
@@ -881,13 +890,26 @@ module tpr_tb;
     int any_enable;
     bit certain [8];
     bit possible [8];
+    bit busy [8];
     longint low [8];
     longint high [8];
     bit exact;
+    int pick_low;
+    int pick_high;
     e = batches[b].intake;
     f = batches[b].first_beat;
     c = batches[b].cluster;
     beats = batches[b].beats;
+
+    // pick edge bounds: one pick a cycle in batch order, no earlier than the pipeline allows, and at least
+    // PICK_TO_BEAT edges ahead of the first beat
+    pick_low = e + INTAKE_TO_PICK;
+    if (b > 0 && batches[b - 1].pick_low + 1 > pick_low) pick_low = batches[b - 1].pick_low + 1;
+    pick_high = f - PICK_TO_BEAT;
+    batches[b].pick_low = pick_low;
+    if (pick_low > pick_high)
+      fail($sformatf("batch %0d (intake edge %0d): first beat at edge %0d, but its pick cannot come before edge %0d",
+                     b, e, f, pick_low));
     all_enable = 8'hFF;
     any_enable = 8'h00;
     for (int i = 0; i < enable_cycle.size(); i++) begin
@@ -911,19 +933,27 @@ module tpr_tb;
       if (low[k] < 0) low[k] = 0;
       credit_low = INIT_CREDIT - charged_beats[k] + credits_by(k, e - 1);
       credit_high = INIT_CREDIT - charged_beats[k] + credits_by(k, f - 3);
-      staging_free = last_assigned[k] < 0 ||
-                     (batches[last_assigned[k]].last_beat >= 0 && batches[last_assigned[k]].last_beat <= e);
-      possible[k] = any_enable[k] && credit_high >= beats;
+      // a pick holds its cluster's staging register for the next words - 1 picks
+      staging_free = 1'b1;
+      busy[k] = 1'b0;
+      if (last_assigned[k] >= 0) begin
+        batch_record_t last;
+        last = batches[last_assigned[k]];
+        staging_free = (last.last_beat >= 0 && last.last_beat <= e) ||
+                       pick_low >= last.first_beat - PICK_TO_BEAT + last.words;
+        busy[k] = pick_high < last.pick_low + last.words;
+      end
+      possible[k] = any_enable[k] && credit_high >= beats && !busy[k];
       certain[k] = all_enable[k] && credit_low >= beats && staging_free &&
                    (b - tokens_out_by(b, e + 1)) <= ORDER_DEPTH - 8;
       if (possible[k] && !certain[k]) exact = 1'b0;
       if (certain[k] && low[k] != high[k]) exact = 1'b0;
     end
     if (!possible[c]) begin
-      fail($sformatf("batch %0d (intake edge %0d) picked cluster %0d, which was not eligible (enable %h..%h, credit %0d..%0d, beats %0d)",
+      fail($sformatf("batch %0d (intake edge %0d) picked cluster %0d, which was not eligible (enable %h..%h, credit %0d..%0d, beats %0d, staging busy %0d)",
                      b, e, c, all_enable, any_enable,
                      INIT_CREDIT - charged_beats[c] + credits_by(c, e - 1),
-                     INIT_CREDIT - charged_beats[c] + credits_by(c, f - 3), beats));
+                     INIT_CREDIT - charged_beats[c] + credits_by(c, f - 3), beats, busy[c]));
     end
     for (int k = 0; k < cluster_count; k++) begin
       if (k != c && certain[k] && (high[k] < low[c] || (high[k] == low[c] && k < c))) begin
@@ -999,7 +1029,7 @@ module tpr_tb;
         end else if (in_ready) begin
           void'(send_queue.pop_front());
           send_active = 1'b0;
-          if (in_core_reset && (core_m < 0 || now + 1 <= core_m + 2)) begin
+          if (probing || (in_core_reset && (core_m < 0 || now + 1 <= core_m + 2))) begin
           end else begin
             if (first_accept_after_reset < 0) first_accept_after_reset = now + 1;
             accepted_patches += head.valid[1] ? 2 : 1;
@@ -1667,6 +1697,82 @@ module tpr_tb;
     push_transfer(lane0, garbage_lane(), 2'b01, gap);
   endfunction
 
+  // batches of exactly the given beats (at least 2), unsplit ones and one split in two, at the threshold in force
+  function automatic void push_beats(int beats);
+    if (beats % 2 == 1) begin
+      push_single(lane_of_cost(current_threshold + 1 + random_below(current_threshold)));
+      beats -= 3;
+    end
+    for (; beats >= 4; beats -= 4) push_pair(unsplit_lane(), unsplit_lane());
+    if (beats == 2) push_single(unsplit_lane());
+  endfunction
+
+  // brings the held credit of cluster k to the given beats, by releasing credit or by batches that it alone
+  // takes, and restores the enable in force
+  task automatic set_held_credit(int k, int target);
+    int credit;
+    int enable;
+    int start;
+    credit = INIT_CREDIT - occupancy[k];
+    start = cycle;
+    if (credit == target + 1) begin
+      credit_allow[k]++;
+      credit++;
+      while (occupancy[k] != INIT_CREDIT - credit && cycle - start < 100) step();
+    end
+    if (credit > target) begin
+      enable = enable_value[$];
+      axi_write(REG_CLUSTER_ENABLE, 32'(1 << k));
+      push_beats(credit - target);
+      wait_delivered(400);
+      axi_write(REG_CLUSTER_ENABLE, 32'(enable));
+    end else if (credit < target) begin
+      credit_allow[k] += target - credit;
+    end
+    start = cycle;
+    while (occupancy[k] != INIT_CREDIT - target && cycle - start < 200) step();
+    if (occupancy[k] != INIT_CREDIT - target)
+      fail($sformatf("bench: cluster %0d holds %0d beats, %0d wanted", k, occupancy[k], INIT_CREDIT - target));
+    step(4);
+  endtask
+
+  // SUB_LANES is taken from the token of an eight-way split's first batch, because the bench overrides no
+  // parameter and reads nothing inside the block. The core is reset afterwards so that every run starts clean.
+  task automatic read_sub_lanes();
+    lane_t lane;
+    logic [41:0] processed;
+    int cost;
+    int start;
+    logic [31:0] token;
+    lane = lane_of_cost(current_threshold << 3);
+    processed = processed_factors(lane.domain, lane.partition, lane.factors);
+    cost = patch_cost(lane.domain, lane.partition, processed);
+    if (split_level(cost, current_threshold) != 3) fail($sformatf("bench: probe patch of cost %0d is not an eight-way split", cost));
+    probing = 1'b1;
+    models_active = 1'b0;
+    push_single(lane);
+    start = cycle;
+    while (ord_valid[0] !== 1'b1 && cycle - start < 100) step();
+    token = ord_token[31:0];
+    if (ord_valid[0] !== 1'b1) begin
+      fail("no token for the probe patch: SUB_LANES cannot be read at the ports");
+    end else if (token[24] !== 1'b1 || token[22] !== 1'b1 || token[15:0] !== lane.id) begin
+      fail($sformatf("probe token %h is not the first batch of the probe patch %h", token, lane.id));
+    end else begin
+      sub_lanes = int'(token[21:19]);
+      if (sub_lanes < SUB_LANES_MIN || sub_lanes > SUB_LANES_MAX)
+        fail($sformatf("the probe patch's first batch holds %0d sub-patches, outside %0d to %0d", sub_lanes,
+                       SUB_LANES_MIN, SUB_LANES_MAX));
+    end
+    if (sub_lanes < SUB_LANES_MIN) sub_lanes = SUB_LANES_MIN;
+    step(60);
+    probing = 1'b0;
+    core_reset_request = 1'b0;
+    step(4);
+    core_reset_request = 1'b1;
+    while (in_core_reset) step();
+  endtask
+
   // power-up: both resets held, then the axi4-lite domain, then the core
 
   task automatic power_up(bit thorough = 1'b0);
@@ -1690,6 +1796,10 @@ module tpr_tb;
     end
     core_reset_request = 1'b1;
     while (in_core_reset) step();
+    if (sub_lanes == 0) begin
+      read_sub_lanes();
+      $display("SUB_LANES %0d, read at the ports", sub_lanes);
+    end
     if (in_ready !== 1'b1) fail("in_ready low after reset");
   endtask
 
@@ -1809,8 +1919,10 @@ module tpr_tb;
     int changed_from;
     int received;
     int start;
+    int held_batches;
     power_up();
     set_returns(2, 1, 2);
+    held_batches = INIT_CREDIT / batch_beats(1'b1, sub_lanes);
     foreach (thresholds[i]) begin
       int t;
       t = thresholds[i];
@@ -1855,17 +1967,17 @@ module tpr_tb;
     push_single(lane_of_cost(300));
     push_pair(lane_of_cost(210), unsplit_lane());
     start = cycle;
-    while (batches_received[0] - received < 6 && cycle - start < 400) step();
+    while (batches_received[0] - received < held_batches && cycle - start < 400) step();
     step(60);
     if (patches.size() <= split_patch || patches[split_patch].split_log2 != 6) begin
       fail("bench: the split patch was not taken");
-    end else if (batches[patches[split_patch].first_batch + 15].first_beat >= 0) begin
+    end else if (batches[patches[split_patch].first_batch + patches[split_patch].batch_count - 1].first_beat >= 0) begin
       fail("bench: the split drained before the threshold change");
     end
     write_threshold(200);
     if (changed_from < patches.size()) rethreshold(changed_from, 200);
-    $display("threshold change during a split: %0d of 16 batches sent, %0d later patches taken before the change",
-             batches_received[0] - received, patches.size() - changed_from);
+    $display("threshold change during a split: %0d of %0d batches sent, %0d later patches taken before the change",
+             batches_received[0] - received, split_batch_count(6, sub_lanes), patches.size() - changed_from);
     hold_credit(8'h00);
     drain();
     if (patches[changed_from].split_log2 != 0) fail("bench: the patch after the split did not change its split");
@@ -1878,11 +1990,11 @@ module tpr_tb;
     push_pair(lane_of_cost(4000), lane_of_cost(150));
     push_single(lane_of_cost(180));
     start = cycle;
-    while (batches_received[0] - received < 6 && cycle - start < 400) step();
+    while (batches_received[0] - received < held_batches && cycle - start < 400) step();
     step(60);
     if (patches.size() <= split_patch + 1 || patches[split_patch].split_log2 != 6) begin
       fail("bench: the split patch was not taken");
-    end else if (batches[patches[split_patch].first_batch + 15].first_beat >= 0) begin
+    end else if (batches[patches[split_patch].first_batch + patches[split_patch].batch_count - 1].first_beat >= 0) begin
       fail("bench: the split drained before the threshold change");
     end
     write_threshold(200);
@@ -2037,9 +2149,16 @@ module tpr_tb;
     return total;
   endfunction
 
+  // the threshold at which a patch of FULL_BATCH_COST fills every sub-patch lane of its first batch
+  function automatic int full_batch_threshold();
+    return FULL_BATCH_COST >> full_batch_level(sub_lanes);
+  endfunction
+
   task automatic test_credit();
     int earlier;
     int first;
+    int largest;
+    int rest;
     int received_before [8];
     power_up();
     set_returns(2, 0, 2);
@@ -2127,25 +2246,31 @@ module tpr_tb;
         fail($sformatf("cluster %0d got a batch while only cluster 5 was enabled", k));
     end
 
-    // credit one batch short: 4 beats left, a 5-beat batch waits
+    // credit one beat short of the largest batch, which waits
+    largest = batch_beats(1'b1, sub_lanes);
     axi_write(REG_CLUSTER_ENABLE, 32'h01);
     hold_credit(8'h01);
-    for (int i = 0; i < 7; i++) push_pair(unsplit_lane(), unsplit_lane());
+    push_beats(INIT_CREDIT - sub_lanes);
     wait_delivered(400);
-    axi_expect(REG_CREDIT, 32'd4);
-    write_threshold(600);
+    axi_expect(REG_CREDIT, 32'(sub_lanes));
+    write_threshold(full_batch_threshold());
     earlier = batches.size();
-    push_single(lane_of_cost(1300));
+    push_single(lane_of_cost(FULL_BATCH_COST));
     step(80);
-    if (batches.size() != earlier + 1 || batches[earlier].beats != 5) begin
-      fail("bench: the 5-beat batch was not taken");
+    if (batches.size() <= earlier || batches[earlier].beats != largest) begin
+      fail($sformatf("bench: the %0d-beat batch was not taken", largest));
     end else begin
-      if (batches[earlier].first_beat >= 0) fail("a 5-beat batch was sent against 4 beats of credit");
+      rest = 0;
+      for (int b = earlier + 1; b < batches.size(); b++) rest += batches[b].beats;
+      if (batches[earlier].first_beat >= 0)
+        fail($sformatf("a %0d-beat batch was sent against %0d beats of credit", largest, sub_lanes));
       axi_expect(REG_BATCH_COUNT, 32'(earlier));
       axi_expect(REG_STATUS, 32'h0);
       credit_allow[0] = 1;
       step(40);
-      if (batches[earlier].first_beat < 0) fail("a 5-beat batch was not sent against 5 beats of credit");
+      if (batches[earlier].first_beat < 0)
+        fail($sformatf("a %0d-beat batch was not sent against %0d beats of credit", largest, largest));
+      credit_allow[0] += rest;
       wait_delivered(200);
       axi_expect(REG_CREDIT, 32'd0);
       push_single(unsplit_lane());
@@ -2193,10 +2318,10 @@ module tpr_tb;
     drain();
     axi_write(REG_CLUSTER_ENABLE, 32'hFF);
 
-    // a 5-beat batch against 4 beats of credit at the least-loaded cluster goes to another one
+    // the largest batch against one beat less of credit at the least-loaded cluster goes to another one
     axi_write(REG_CLUSTER_ENABLE, 32'h01);
     hold_credit(8'h01);
-    for (int i = 0; i < 7; i++) push_pair(unsplit_lane(), unsplit_lane());
+    push_beats(INIT_CREDIT - sub_lanes);
     wait_delivered(400);
     axi_write(REG_CLUSTER_ENABLE, 32'h02);
     hold_done(8'h02);
@@ -2204,15 +2329,17 @@ module tpr_tb;
     wait_delivered(200);
     step(4);
     axi_write(REG_CLUSTER_ENABLE, 32'h03);
-    write_threshold(600);
+    write_threshold(full_batch_threshold());
     earlier = batches.size();
-    push_single(lane_of_cost(1300));
+    push_single(lane_of_cost(FULL_BATCH_COST));
     wait_delivered(200);
-    if (batches[earlier].beats != 5 || batches[earlier].cluster != 1)
-      fail($sformatf("a 5-beat batch went to cluster %0d with 4 beats of credit there", batches[earlier].cluster));
+    if (batches[earlier].beats != largest || batches[earlier].cluster != 1)
+      fail($sformatf("a %0d-beat batch went to cluster %0d with %0d beats of credit there", batches[earlier].beats,
+                     batches[earlier].cluster, sub_lanes));
 
     // the least-loaded cluster gets a pair and then a single on consecutive cycles, its credit covering the pair
     write_threshold(16'h200);
+    set_held_credit(0, 4);
     credit_allow[0] = 0;
     earlier = batches.size();
     push_pair(unsplit_lane(), unsplit_lane());
@@ -2809,16 +2936,25 @@ module tpr_tb;
     drain();
     check_registers();
 
-    // both batches of an eight-way split go to the one enabled cluster back to back
+    // every batch of an eight-way split goes to the one enabled cluster back to back
     write_threshold(100);
     axi_write(REG_CLUSTER_ENABLE, 32'h02);
     for (int i = 0; i < 6; i++) begin
       int first;
+      int count;
       first = batches.size();
+      count = split_batch_count(3, sub_lanes);
       push_single(lane_of_cost(500 + 50 * i));
       drain();
-      if (batches.size() != first + 2 || batches[first].cluster != 1 || batches[first + 1].cluster != 1)
-        fail("an eight-way split did not give two batches to the only enabled cluster");
+      if (batches.size() != first + count) begin
+        fail($sformatf("an eight-way split gave %0d batches, %0d expected", batches.size() - first, count));
+      end else begin
+        for (int b = first; b < first + count; b++) begin
+          if (batches[b].cluster != 1)
+            fail($sformatf("batch %0d of an eight-way split went to cluster %0d, not the only enabled one", b - first,
+                           batches[b].cluster));
+        end
+      end
       axi_expect(REG_CREDIT + 12'd4, 32'd32);
     end
     axi_write(REG_CLUSTER_ENABLE, 32'hFF);

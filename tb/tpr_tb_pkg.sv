@@ -1,11 +1,14 @@
 package tpr_tb_pkg;
 
   localparam int CLUSTERS = 8;
-  localparam int SUB_LANES = 4;
+  localparam int SUB_LANES_MIN = 2;
+  localparam int SUB_LANES_MAX = 6;
   localparam int INIT_CREDIT = 32;
   localparam int SLOTS = 512;
   localparam int ORDER_DEPTH = 2048;
   localparam int LATENCY_LIMIT = 14;
+  localparam int INTAKE_TO_PICK = 6;
+  localparam int PICK_TO_BEAT = 4;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -140,6 +143,33 @@ package tpr_tb_pkg;
       if ((cost >> s) <= threshold) return s;
     end
     return 6;
+  endfunction
+
+  // batch rules
+  function automatic int split_batch_count(int split_log2, int sub_lanes);
+    return ((1 << split_log2) + sub_lanes - 1) / sub_lanes;
+  endfunction
+
+  function automatic int split_batch_items(int split_log2, int first, int sub_lanes);
+    int count;
+    count = 1 << split_log2;
+    return (count - first) < sub_lanes ? (count - first) : sub_lanes;
+  endfunction
+
+  function automatic int batch_beats(bit split, int items);
+    return split ? items + 1 : 2 * items;
+  endfunction
+
+  function automatic int batch_words(bit split, int items);
+    return split ? 2 + (items + 3) / 4 : 2 * items;
+  endfunction
+
+  // smallest split level whose first batch fills every sub-patch lane
+  function automatic int full_batch_level(int sub_lanes);
+    int s;
+    s = 1;
+    while ((1 << s) < sub_lanes) s++;
+    return s;
   endfunction
 
   // sub-range of sub-patch j at split level s, {u0, u1, v0, v1}
