@@ -63,8 +63,6 @@ eco: $(BUILD)/eco.odb
 eco_route: $(BUILD)/eco_route.odb
 finish: $(FINAL).odb
 gds: $(FINAL).gds
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v \
-  $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc
 
 # Each stage's own settings join its stamp only, so that a routing setting leaves the clock tree alone.
 $(STAMPS)/cts.sha: private SETTINGS += $(CTS_SETTINGS)
@@ -136,24 +134,74 @@ $(FINAL).gds: $(STAMPS)/gds.sha
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; \
 	tail -n 3 $(LOGS)/gds.log; exit $$status
 
-# timing models, each in a session of its own corner; the slow session also writes the abstract
-$(STAMPS)/views.sha: flow/views.tcl flow/corners.tcl flow/setup.tcl $(FINAL).odb $(FUNC_SDC) FORCE
-	$(stamp)
-$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views.sha
-	@mkdir -p $(LOGS) $(REPORTS) $(@D)
-	@echo "== views at the $* corner"
+# hand-off views of the revision in $(BUILD)
+# Each corner's timing model and parasitics are written in a session of that corner alone, because with
+# several corners loaded the fast model takes the slow clock-to-output. The sessions run one after another
+# to bound memory, and the abstract has a session of its own.
+VIEW_CORNERS := ss tt ff
+view_corner.ss := slow
+view_corner.tt := typical
+view_corner.ff := fast
+VIEW_MODES := func scan_shift
+VIEW_LIBRARY ?= $(or $(REVISION),$(notdir $(BUILD)))
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+ABSTRACT_CHECK = CHECK_DB=$(FINAL).odb timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+  scripts/check_abstract
+
+.PHONY: check_abstract test_check_abstract
+
+views: $(VIEW_FILES) check_abstract
+
+define views_session
+	@mkdir -p $(LOGS) $(REPORTS) $(VIEWS)
+	@echo "== views: $1"
 	@start=$$(date +%s); \
-	CORNERS=$* IN_DB=$(FINAL).odb VIEWS_DIR=$(VIEWS) REPORT_DIR=$(REPORTS) timeout $(STAGE_TIMEOUT) $(OPENROAD) \
-	  -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null; status=$$?; \
-	echo "views_$* $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; \
-	tail -n 3 $(LOGS)/views_$*.log; exit $$status
-$(VIEWS)/$(DESIGN)_fast.lib: | $(VIEWS)/$(DESIGN)_slow.lib
+	VIEW=$1 CORNERS=$2 LIBRARY_NAME=$(VIEW_LIBRARY)_$1 IN_DB=$(FINAL).odb VIEWS_DIR=$(VIEWS) REPORT_DIR=$(REPORTS) \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(LOGS)/views_$1.log \
+	  flow/views.tcl > /dev/null; status=$$?; \
+	echo "views_$1 $$(( $$(date +%s) - start )) s, exit $$status" >> $(LOGS)/times.txt; \
+	tail -n 3 $(LOGS)/views_$1.log; exit $$status
+endef
+
+$(STAMPS)/views.sha: flow/views.tcl flow/corners.tcl flow/setup.tcl $(FINAL).odb $(FUNC_SDC) FORCE
+	$(call stamp,$(VIEW_LIBRARY))
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views.sha
+	$(call views_session,$*,$(view_corner.$*))
+$(VIEWS)/$(DESIGN)_tt.lib: | $(VIEWS)/$(DESIGN)_ss.lib
+$(VIEWS)/$(DESIGN)_ff.lib: | $(VIEWS)/$(DESIGN)_tt.lib
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
+	$(call views_session,abstract,slow)
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL).gds
-	cp $< $@
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN).%: $(FINAL).odb
 	@mkdir -p $(@D)
-	cp $(FINAL).$* $@
+	cp $< $@
+$(VIEWS)/$(DESIGN).v: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FINAL).v $@
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# every top-owned M7 track open over the whole block, every other one closed, and the pins as placed
+check_abstract: $(VIEWS)/$(DESIGN).lef
+	CHECK_LEF=$< $(ABSTRACT_CHECK)
+
+# each case breaks a copy of the abstract; the check must reject every one, with the reason after '# expect:'
+ABSTRACT_CASES := $(sort $(wildcard tests/cases/check_abstract/*.sed))
+test_check_abstract: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(BUILD)/cases/check_abstract
+	@failed=0; test -n "$(ABSTRACT_CASES)" || { echo "no cases in tests/cases/check_abstract"; failed=1; }; \
+	for case in $(ABSTRACT_CASES); do \
+	  name=$$(basename $$case .sed); broken=$(BUILD)/cases/check_abstract/$$name.lef; \
+	  log=$(BUILD)/cases/check_abstract/$$name.log; expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $< > $$broken; \
+	  if cmp -s $< $$broken; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
+	  if CHECK_LEF=$$broken $(ABSTRACT_CHECK) > $$log 2>&1; then echo "$$name: check passed a bad abstract"; failed=1; \
+	  elif ! grep -qF -- "$$expected" $$log; then echo "$$name: check failed without '$$expected' (see $$log)"; failed=1; \
+	  else echo "$$name: rejected ($$expected)"; fi; \
+	done; exit $$failed
 
 clean: clean_backend
 clean_backend:

@@ -4,42 +4,18 @@ if {[llength $corners] != 1} {
   fail "views are written in a session of one corner, not $corners"
 }
 set corner [lindex $corners 0]
+set view $::env(VIEW)
 read_db $::env(IN_DB)
-set top [[design_block] getName]
-set final [file rootname $::env(IN_DB)]
+set block [design_block]
+set top [$block getName]
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# constraints without the port driver
-# The timing model would count the clock port's driving cell into every arc, which makes hold at the
-# top look better than it is, so the model is written from a copy of the constraints without it.
-set file [open $::env(FUNC_SDC)]
-set constraints [read $file]
-close $file
-set removed [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
-if {$removed == 0 || [string match *set_driving_cell* $constraints]} {
-  fail "$::env(FUNC_SDC): set_driving_cell not found on a line of its own"
-}
-set model_sdc $views/${top}_model_$corner.sdc
-set file [open $model_sdc w]
-puts -nonewline $file $constraints
-close $file
-
-# parasitics around the constraints, as a load set after them is timed only once they are read again
-read_spef $final.spef
-set ::clock_tree_built 1
-read_constraints $model_sdc
-set_propagated_clock [all_clocks]
-read_spef $final.spef
-report_corners "model at $corner"
-
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
-
-# abstract, from the slow session
-# The routing layers are closed wholesale, except that the top's M7 tracks stay open, each widened by
-# the layer's spacing on both sides so that the top can route on them.
-if {$corner eq "slow"} {
-  set block [design_block]
+# abstract
+# The routing layers are closed over the whole block, except that every top-owned M7 track stays open. The
+# block's database obstructs those tracks, so each obstruction is opened by the layer's spacing on both
+# sides, which lets the top route a minimum-width wire down its middle.
+if {$view eq "abstract"} {
   set m7 [[ord::get_db_tech] findLayer M7]
   set spacing [$m7 getSpacing]
   set open {}
@@ -48,6 +24,9 @@ if {$corner eq "slow"} {
     if {[$box getTechLayer] eq $m7} {
       lappend open [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
     }
+  }
+  if {[llength $open] == 0} {
+    fail "no M7 obstruction in $::env(IN_DB), so the top's tracks are unknown"
   }
   set open [lsort -integer -index 0 $open]
   set die [$block getDieArea]
@@ -64,12 +43,13 @@ if {$corner eq "slow"} {
     lappend strips [list $x [$die xMax]]
   }
 
-  set bloated $views/${top}_bloated.lef
+  set bloated $::env(REPORT_DIR)/${top}_bloated.lef
   write_abstract_lef -bloat_occupied_layers $bloated
   set file [open $bloated]
   set lines [split [read $file] \n]
   close $file
   file delete $bloated
+
   set abstract {}
   set in_obstruction 0
   set layer ""
@@ -102,4 +82,44 @@ if {$corner eq "slow"} {
   puts -nonewline $file [join $abstract \n]
   close $file
   puts "abstract: M7 closed in [llength $strips] strips around [llength $open] open top tracks"
+  exit
 }
+
+# parasitics
+# The kit has one set of extraction rules, so every corner's SPEF comes from the same rules and differs
+# from the others only if the database does.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${top}_$view.spef
+
+# constraints for the model
+# The model would count the clock port's driving cell into every arc, which makes hold at the top look
+# better than it is, so the driving cells are left out. It also gives no arc to a port of a clock that is
+# generated inside the block, so axi_clk is left out too and its registers are timed on clk through their
+# gate. Their arcs are then relative to clk, and the top gives them the two-cycle relation of axi_clk.
+set file [open $::env(FUNC_SDC)]
+set constraints [read $file]
+close $file
+set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
+set generated [regsub -all -line {^\s*create_generated_clock\s(?:[^\n]*\\\n)*[^\n]*$} $constraints {} constraints]
+regsub -all {\maxi_clk\M} $constraints clk constraints
+if {$drivers == 0 || [string match *set_driving_cell* $constraints]} {
+  fail "$::env(FUNC_SDC): set_driving_cell not found on a line of its own"
+}
+if {$generated != 1 || [string match *create_generated_clock* $constraints]} {
+  fail "$::env(FUNC_SDC): expected one create_generated_clock, for axi_clk, found $generated"
+}
+set model_sdc $::env(REPORT_DIR)/${top}_model_$view.sdc
+set file [open $model_sdc w]
+puts -nonewline $file $constraints
+close $file
+
+# The parasitics are read before the constraints, which measure the clock arrival on them, and again
+# after, because a port load set after a SPEF is timed only once the SPEF is read again.
+read_spef $views/${top}_$view.spef
+set ::clock_tree_built 1
+read_constraints $model_sdc
+set_propagated_clock [all_clocks]
+read_spef $views/${top}_$view.spef
+report_parasitic_annotation
+
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $top $views/${top}_$view.lib
