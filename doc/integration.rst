@@ -1,34 +1,203 @@
 Integration notes
 =================
 
-These notes are for placing ``tpr`` in the chip. The ports and their behaviour are in the interface document,
-and the plan behind the numbers below is in the specification.
+``tpr`` is placed in the chip as one hard block, 164.16 um wide and 213.30 um tall. It ships in two revisions,
+the base revision ``tpr`` and the weighted-balancing revision ``tpr_wb``, which have the same outline, the same
+pins and the same cell name ``tpr``, so either can be dropped into the same slot. The behaviour at the ports is
+given in the interface document, and the plan behind the figures below in the specification.
 
-Outline and pins
-----------------
+Neither revision is signed off yet. The figures from layout in these notes come from run 08, the latest whole
+sign-off of the base revision, and rest on the SRAM macros' typical-only views, so they are estimates. Its open
+items stand in the sign-off pending list. ``tpr_wb`` has not been built.
 
-The block is a rectangle 1.3 times taller than wide. The base revision and the weighted-balancing revision
-``tpr_wb`` have the same outline and the same pin shapes and positions, so either can be dropped into the
-same slot. The intake pins are on the west edge, the cluster ports and their returns on the east edge with
-cluster 0 in the northern eighth and cluster 7 in the southern eighth, the order-token and AXI4-Lite pins on
-the south edge, and ``clk``, ``axi_phase``, ``rst_n`` and the scan pins on the north edge with ``clk`` at its
-middle.
+Placement
+---------
+
+The block is placed in R0 only. Its M7 tracks lie at x = 0.016 + 0.064 n um from its west edge, and the tracks
+with n = 0, 3, 6 and so on (x = 0.016 + 0.192 k um) belong to the top. The top must place the block so that these
+tracks fall on its own M7 tracks. In a block mirrored about the vertical axis the open tracks would lie at
+x = 0.176 + 0.192 k um from the west edge, which breaks the rule that the top's tracks are counted from it.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The positions below are those of the run 08 database, and ``tpr_wb`` keeps
+every pin in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 12 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position (um)
+   * - west
+     - ``in_*``
+     - 491
+     - M4
+     - y = 1.0 to 212.3
+   * - east
+     - ``cl_valid``, ``cl_data``, ``cl_credit``, ``cl_done_valid``, ``cl_done_cost``
+     - 1,304
+     - M4, M6
+     - y = 0.5 to 212.8, cluster 0 in the northern eighth and cluster 7 in the southern eighth
+   * - south
+     - ``s_axil_*``
+     - 113
+     - M5
+     - x = 29.7 to 59.9
+   * - south
+     - ``ord_*``
+     - 67
+     - M5
+     - x = 60.2 to 77.9
+   * - north
+     - ``axi_phase``, ``clk``, ``rst_n``, ``scan_en``
+     - 4
+     - M5
+     - x = 81.1 to 83.6, ``clk`` at 82.1
+   * - north
+     - ``scan_in``, ``scan_out``
+     - 32
+     - M5
+     - x = 2.6 to 161.6
+   * - top
+     - ``VDD``, ``VSS``
+     - 2
+     - M9
+     - straps over the whole block (see Power)
+
+The chip must meet the port budgets below. Each is an external delay counted from the mean clock arrival at the
+block's registers, with a minimum of zero. The block is timed with every input driven by ``BUFx2_ASAP7_75t_L``
+and every output loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``in_*``
+     - ``clk``
+     - 470
+     - 470 (``in_ready``)
+   * - ``cl_*``
+     - ``clk``
+     - 590 (``cl_credit``, ``cl_done_*``)
+     - 640
+   * - ``ord_*``
+     - ``clk``
+     - 530 (``ord_ready``)
+     - 530
+   * - ``s_axil_*``
+     - ``axi_clk``
+     - 1,060
+     - 1,060
+   * - ``rst_n``, ``axi_phase``
+     - ``clk``
+     - 588
+     -
+   * - ``scan_*``
+     - ``clk``
+     - 470.4
+     - 470.4
+   * - every port in scan shift
+     - ``scan_clk``
+     - 4,000
+     - 4,000
+
+Clocks
+------
+
+``clk`` is the only clock pin, at 1.176 ns in operation and 10 ns in scan shift. The chip's AXI4-Lite clock is
+``clk`` divided by two, and the block receives its phase rather than the clock. The chip must drive
+``axi_phase`` high in exactly the ``clk`` cycles that begin on a rising edge of its AXI4-Lite clock, and keep
+it toggling while either reset is held. The block registers the phase at its pin and makes its own ``axi_clk``
+with a clock gate on ``clk``, aligned with the chip's AXI4-Lite clock. There is no second clock pin and no skew
+to hold between clock pins.
+
+The clock insertion delay from the ``clk`` pin to the block's registers, as the timing models of the run 08
+database give it with the functional mode's derates, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Shortest (ps)
+     - Longest (ps)
+   * - SS, 0.63 V, 100 C
+     - 278
+     - 461
+   * - TT, 0.70 V, 25 C
+     - 209
+     - 338
+   * - FF, 0.77 V, 0 C
+     - 167
+     - 270
+
+Resets
+------
+
+Both resets are synchronous and active low. Either may be asserted alone, and the other domain keeps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - While held
+     - After release
+   * - ``rst_n`` alone, first sampled low at ``clk`` edge n
+     - The core is reset after edge n+2. ``in_ready``, ``cl_valid`` and ``ord_valid`` are low, traffic in
+       flight is lost, and credit returns and completions are ignored. AXI4-Lite reads and writes complete,
+       configuration registers keep and accept values, and ``STATUS`` bit 0 is set.
+     - First sampled high at edge m, ``in_ready`` is high after edge m+2, so a patch offered then is
+       accepted at edge m+3. Every load is zero and every credit is 32.
+   * - ``s_axil_aresetn`` alone, first sampled low at ``axi_clk`` edge a
+     - The ready and valid outputs of every channel are low after edge a+1, and a pending write or read is
+       dropped. The core keeps running with the configuration in force.
+     - First sampled high at edge b, the ready outputs are high after edge b+1, so an address offered in the
+       first ``axi_clk`` cycle after the release is accepted at edge b+2.
+   * - both together
+     - As for each alone, and the configuration registers take their reset values.
+     -
+
+``rst_n`` is the front-end reset. The chip must reset the eight geometry clusters and primitive reassembly in
+the same cycle, because the block discards queued batches whose tokens may have left already. Because
+configuration survives a reset of either domain alone, a cluster that software disabled on a harvested part
+stays disabled. Software must write ``CLUSTER_ENABLE`` (and, in ``tpr_wb``, ``WEIGHT``) before traffic starts.
+
+Test
+----
+
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted on ``clk`` at up to
+100 MHz with ``scan_en`` high. Chains are built of SDFH flops, which have only an inverted output, so data
+inverts through each flop of a chain. ``scan_en`` holds every clock gate open and must be low in operation.
 
 Routing over the block
 ----------------------
 
-The block routes signals on M1 to M7. Every third M7 track, counted from the block's west edge, is left free
-over the whole block for the chip's command and geometry-broadcast routes. The abstract carries an
-obstruction on every block-owned M7 track and none on the top-owned ones. M8 and M9 carry the block's power
-straps, and the power pins ``VDD`` and ``VSS`` are on M9.
+The block routes signals on M1 to M7. M7 runs north-south, and every third M7 track counted from the block's
+west edge (855 of its 2,565 tracks) is left free over the whole block for the chip's command and
+geometry-broadcast routes. The block's own database carries a routing obstruction on each of those tracks, and
+run 08's ``check_m7_tracks`` found no shape of the block on them. M8 and M9 carry the block's power straps.
+
+The abstract closes M1 to M6, M8 and M9 over the whole block. On M7 it closes the block's own tracks and leaves
+each top track open over the block's full height, with the layer's spacing of 0.032 um clear on both sides of a
+minimum-width wire, so the channel is 0.096 um wide. ``check_abstract`` holds the abstract to this on every
+``make views``.
 
 Power
 -----
 
-The M9 straps run north-south, 1.6 um wide on a 10.8 um pitch, with ``VDD`` centred at x = 6.36 um and
-``VSS`` at x = 3.16 um plus multiples of the pitch. The chip's bump array over the block is not fixed, so the
-block's static drop is computed with each rail fed at twelve points on its own M9 straps, 54 um apart in both
-directions, and the ``VSS`` points half a pitch east of the ``VDD`` points:
+The power pins ``VDD`` and ``VSS`` are the block's M9 straps. The M9 straps run north-south, 1.6 um wide on a
+10.8 um pitch, with ``VDD`` centred at x = 6.36 um and ``VSS`` at x = 3.16 um plus multiples of the pitch. The
+chip's bump array over the block is not fixed, so the block's static drop is computed with each rail fed at
+twelve points on its own M9 straps, 54 um apart in both directions, and the ``VSS`` points half a pitch east of
+the ``VDD`` points:
 
 .. list-table::
    :header-rows: 1
@@ -43,35 +212,160 @@ directions, and the ``VSS`` points half a pitch east of the ``VDD`` points:
      - 35.56, 89.56, 143.56
      - 27, 81, 135, 189
 
-Points rather than whole straps are fed because feeding a strap along its length hides the strap's own
-drop. The block is the only level, so the whole 3% of 0.63 V per rail is its own.
+Points rather than whole straps are fed because feeding a strap along its length hides the strap's own drop.
+Drops at successive levels add, and the block is the only level below the bumps, so the whole static drop
+budget of 3% of 0.63 V (18.9 mV) per rail at SS is the block's own. Bumps that feed the straps less densely
+than these points give a larger drop than the block's analysis.
 
-Clocks
-------
+The drop analysis adds the specification's power for each macro:
 
-``clk`` is the only clock pin. The chip must drive ``axi_phase`` high in exactly the ``clk`` cycles that
-begin on a rising edge of its AXI4-Lite clock, and keep it toggling while either reset is held. The block then
-makes its own ``axi_clk`` with a clock gate on ``clk``, aligned with the chip's AXI4-Lite clock, and times
-the ``s_axil_`` ports against it. There is no second clock pin and no skew to hold between clock pins.
+.. list-table::
+   :header-rows: 1
 
-Resets
-------
+   * - Macro
+     - Count
+     - Power each (mW)
+     - Total (mW)
+   * - ``fakeregfile_128x64``
+     - 8
+     - 1.5
+     - 12.0
+   * - ``fakeram_256x64``
+     - 4
+     - 2.0
+     - 8.0
+   * - ``fakeregfile_64x64``
+     - 8
+     - 1.2
+     - 9.6
 
-``rst_n`` is the front-end reset and must reset the eight geometry clusters and primitive reassembly in the
-same cycle, because the block discards queued batches whose tokens may have left already. ``s_axil_aresetn``
-may be asserted alone. Configuration registers keep their values through a reset of either domain alone and
-are reset only when both resets are held together, as at power-up. Software must write ``CLUSTER_ENABLE``
-(and, in ``tpr_wb``, the weights) before traffic starts on a harvested part.
+On run 08 the drop was 9.8% on ``VDD`` and 11.9% on ``VSS``, worst at the cluster 5 dispatch-queue macro, which
+is over the budget and listed as open. The sign-off tool adds these figures to the macros' Liberty power, whose
+placeholder clock-pin energy alone gives each macro 2.4 to 4.7 mW, so the analysis carried 114.8 mW in the macros
+and 138 mW in all.
 
-Test
-----
+Views
+-----
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted on ``clk`` at up to
-100 MHz with ``scan_en`` high. Chains are built of SDFH flops, which have only an inverted output, so data
-inverts through each flop of a chain. ``scan_en`` must be low in functional operation.
+``make views`` writes the hand-off views of the revision in ``BUILD`` (``build/tpr`` or ``build/tpr_wb``) to
+its ``views`` folder, from the final database that ``flow/finish.tcl`` writes. ``make signoff`` makes them too.
+No view is kept in the repository.
 
-Timing views
-------------
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-The SRAM macros have typical-corner views only. Their timing carries a 10% derate, and every timing figure
-that rests on them, at any corner, is an estimate.
+   * - File
+     - Made by
+     - Use
+   * - ``tpr.gds``
+     - ``flow/gds.py``, from the final DEF with the kit's cell layouts; the SRAM macros are empty cells,
+       because the kit has no layout for them
+     - merge into the chip's GDS, with the chip's own SRAM layouts
+   * - ``tpr.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with M7 redrawn around the top's tracks
+     - floorplan, placement and routing of the chip
+   * - ``tpr_ss.lib``, ``tpr_tt.lib``, ``tpr_ff.lib``
+     - ``write_timing_model`` in the functional mode, one corner to a session
+     - timing of the chip at SS, TT and FF; library ``tpr_<corner>`` or ``tpr_wb_<corner>``, cell ``tpr``
+   * - ``tpr.v``
+     - ``write_verilog`` of the final database, fill cells left out
+     - flat timing and gate-level simulation of the chip
+   * - ``tpr_ss.spef``, ``tpr_tt.spef``, ``tpr_ff.spef``
+     - ``extract_parasitics`` in the session of each corner
+     - flat timing of the chip with ``tpr.v``
+   * - ``tpr_func.sdc``, ``tpr_scan_shift.sdc``
+     - copies of the block's constraints of each mode
+     - the block's own budgets in flat timing
+
+Each timing model is written in a session that holds its corner alone, because with several corners loaded
+the fast model took the slow corner's clock-to-output and hid hold at the top. The models are written from a
+copy of the functional constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise
+count into every arc. The arcs are computed with the functional mode's derates, 5% on cells and wires and 10%
+on the SRAM macros. No model covers scan shift, which flat timing with ``tpr.v`` and ``tpr_scan_shift.sdc``
+does.
+
+``write_timing_model`` gives no arc to a port of a clock generated inside the block, so in the model session
+the registers of ``axi_clk`` are timed on ``clk`` through their clock gate. The ``s_axil_*`` arcs are therefore
+relative to ``clk``. Because the block samples and drives those ports only on the ``clk`` edges on which the
+chip's AXI4-Lite clock rises, the chip times them as two-cycle paths for setup, with the hold check at the
+launch edge.
+
+The kit has a single set of extraction rules, so the three SPEF files come from the same rules and differ only in
+their date line. On run 08 they equal the finishing session's extraction line for line, apart from the date. The
+two SDC files source the sign-off tool's ``sdc.tcl`` to find the mean clock arrival, so they read only where that
+file is installed. ``VDD`` and ``VSS`` appear in the timing models as input pins with no capacitance and no arc.
+
+The views of the run 08 database were built with ``make views`` and read back. ``check_abstract`` read the LEF
+in OpenROAD and found all 2,013 pins with the database's shapes, 855 top tracks open and 1,710 block tracks
+closed. Each Liberty file was read in OpenSTA under a wrapper that instantiates ``tpr``, with ``clk`` at
+1.176 ns and zero external delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``cl_data[0]`` (ps)
+     - ``clk`` to ``cl_valid[7]`` (ps)
+     - ``in_valid[0]`` setup, hold (ps)
+     - ``in_id[0]`` setup, hold (ps)
+     - ``s_axil_awvalid`` setup, hold (ps)
+   * - SS
+     - 521.5
+     - 440.5
+     - 135.6, 257.2
+     - -126.7, 209.3
+     - 188.2, 221.4
+   * - TT
+     - 380.9
+     - 330.4
+     - 73.4, 195.0
+     - -109.1, 159.1
+     - 129.4, 170.6
+   * - FF
+     - 303.0
+     - 267.3
+     - 43.3, 160.5
+     - -95.2, 132.3
+     - 104.8, 142.9
+
+The clock-to-output figures are at a 5 fF load. The hold figures include the block's clock insertion delay,
+which the chip's clock tree must allow for. That reading was made once by hand. No check in ``make`` reads the
+Liberty files, the SPEF files or the SDC copies, and no check has read the GDS or the netlist in
+``build/<revision>/views``. Those two are byte copies of the final files, which sign-off (the GDS) and
+``check_scan_shift`` (the netlist) read.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``tpr``
+     - ``tpr_wb``
+   * - outline, pins, cell name
+     - 164.16 x 213.30 um, 2,013 pins, ``tpr``
+     - the same
+   * - ``WEIGHT`` (0x060)
+     - reserved, reads zero, writes ignored
+     - read-write, cluster ``k``'s 4-bit weight at bits ``4k+3:4k``, each resetting to 1; weight 0 disables
+       the cluster
+   * - write responses
+     - always OKAY
+     - SLVERR for a ``WEIGHT`` write that would make every weight zero, which keeps the old value
+   * - ``WDATA[31:16]``, ``WSTRB[3:2]``
+     - ignored
+     - written to ``WEIGHT`` (clusters 4 to 7)
+   * - pick
+     - least ``load + cost``
+     - least scaled load plus the batch cost times the weight; held for two cycles after a ``WEIGHT`` write
+   * - latency and rate
+     - 13 cycles to the last beat of lane 1, two patches a cycle
+     - the same
+   * - sign-off configuration, build folder
+     - ``signoff/tpr.toml``, ``build/tpr``
+     - ``signoff/tpr_wb.toml``, ``build/tpr_wb``
+
+Every other register and every port behaves the same in both revisions.
