@@ -338,6 +338,41 @@ therefore sized from the measured area:
 
 The base then sits at 50% after hold repair.
 
+The plan estimated about 48,000 instances. The flow's synthesis of this revision (``make synth``, ``SUB_LANES``
+2) gives 56,146 standard cells of 7,138 um2 besides the 20 macros, and 10,333 of those cells are flops. The
+split by unit below comes from a synthesis of the same RTL with the same libraries and options that keeps the
+hierarchy (``read_slang --keep-hierarchy``, ``synth`` without ``-flatten``, ``stat`` per module). Because no
+optimization crosses a module boundary there, it totals 63,411 cells and 8,042 um2, so its rows give shares of
+the flat netlist rather than its counts. The logic rows exclude flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+   * - flops of every unit
+     - 10,981
+     - 3,202
+   * - cost lanes
+     - 5,196
+     - 497
+   * - cluster ports: constant crossbar and beat assembly
+     - 13,784
+     - 1,286
+   * - dispatch queues
+     - 10,880
+     - 979
+   * - arbiter
+     - 12,044
+     - 1,149
+   * - rest: intake, splitter, constant store and order-table logic, AXI4-Lite, status
+     - 10,526
+     - 928
+   * - total, hierarchical
+     - 63,411
+     - 8,042
+
 The data flows west to east.
 
 .. list-table::
