@@ -7,6 +7,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
 read_built_constraints
 free_scan_enable
+
+# The macros' write-data pins lose the most hold between placement estimates and extracted parasitics
+# (up to 35 ps in run 08, against 22 ps at any other endpoint), and their views are typical only, so
+# this repair alone derates the macros' hold checks. Every input of these views has a 50 ps hold time.
+set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeregfile_64x64}]
+if {[llength $macro_cells] == 0} {
+  fail "no macro views to derate"
+}
+set_timing_derate -early $::env(SRAM_HOLD_DERATE) -cell_check $macro_cells
+
 estimate_parasitics -placement
 report_corners "before hold repair"
 
