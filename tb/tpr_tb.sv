@@ -323,6 +323,12 @@ module tpr_tb;
   int model_r_edge = 0;
   int status_checks = 0;
   logic [7:0] reg_enable = 8'hFF;
+  logic [31:0] reg_weight = WEIGHT_RESET;
+  int weight_cycle[$];
+  logic [31:0] weight_value[$];
+  logic [1:0] expected_bresp = RESP_OKAY;
+  int weight_commits = 0;
+  int weight_refusals = 0;
   logic [15:0] reg_threshold = 16'h0200;
   int commits = 0;
 
@@ -893,6 +899,12 @@ module tpr_tb;
     bit busy [8];
     longint low [8];
     longint high [8];
+    longint key_low [8];
+    longint key_high [8];
+    int weight [8];
+    bit weights_steady;
+    logic [7:0] weight_all;
+    logic [7:0] weight_any;
     bit exact;
     int pick_low;
     int pick_high;
@@ -920,7 +932,8 @@ module tpr_tb;
     end
     all_enable &= enable_at(e);
     any_enable |= enable_at(e);
-    exact = 1'b1;
+    weights_in_window(pick_low, pick_high, weight, weights_steady, weight_all, weight_any);
+    exact = weights_steady;
     for (int k = 0; k < cluster_count; k++) begin
       longint load;
       int credit_low;
@@ -943,11 +956,13 @@ module tpr_tb;
                        pick_low >= last.first_beat - PICK_TO_BEAT + last.words;
         busy[k] = pick_high < last.pick_low + last.words;
       end
-      possible[k] = any_enable[k] && credit_high >= beats && !busy[k];
-      certain[k] = all_enable[k] && credit_low >= beats && staging_free &&
+      possible[k] = any_enable[k] && weight_any[k] && credit_high >= beats && !busy[k];
+      certain[k] = all_enable[k] && weight_all[k] && credit_low >= beats && staging_free &&
                    (b - tokens_out_by(b, e + 1)) <= ORDER_DEPTH - 8;
       if (possible[k] && !certain[k]) exact = 1'b0;
       if (certain[k] && low[k] != high[k]) exact = 1'b0;
+      key_low[k] = longint'(weight[k]) * (low[k] + batches[b].cost);
+      key_high[k] = longint'(weight[k]) * (high[k] + batches[b].cost);
     end
     if (!possible[c]) begin
       fail($sformatf("batch %0d (intake edge %0d) picked cluster %0d, which was not eligible (enable %h..%h, credit %0d..%0d, beats %0d, staging busy %0d)",
@@ -956,9 +971,10 @@ module tpr_tb;
                      INIT_CREDIT - charged_beats[c] + credits_by(c, f - 3), beats, busy[c]));
     end
     for (int k = 0; k < cluster_count; k++) begin
-      if (k != c && certain[k] && (high[k] < low[c] || (high[k] == low[c] && k < c))) begin
-        fail($sformatf("batch %0d (cost %0d) picked cluster %0d with load %0d..%0d, cluster %0d was eligible with load %0d..%0d",
-                       b, batches[b].cost, c, low[c], high[c], k, low[k], high[k]));
+      if (weights_steady && k != c && certain[k] &&
+          (key_high[k] < key_low[c] || (key_high[k] == key_low[c] && k < c))) begin
+        fail($sformatf("batch %0d (cost %0d) picked cluster %0d with load %0d..%0d at weight %0d, cluster %0d was eligible with load %0d..%0d at weight %0d",
+                       b, batches[b].cost, c, low[c], high[c], weight[c], k, low[k], high[k], weight[k]));
         break;
       end
     end
@@ -1062,7 +1078,7 @@ module tpr_tb;
       REG_ID: value = ID_VALUE;
       REG_CLUSTER_ENABLE: value = {24'd0, reg_enable};
       REG_SPLIT_THRESHOLD: value = {16'd0, reg_threshold};
-      REG_WEIGHT: value = '0;
+      REG_WEIGHT: value = weight_read_value();
       default: begin
         if (addr >= 12'h004 && addr <= 12'h05C) return 1'b0;
         value = '0;
@@ -1141,6 +1157,8 @@ module tpr_tb;
       if (core_reset_in_effect(now)) begin
         reg_enable = ENABLE_RESET[7:0];
         reg_threshold = THRESHOLD_RESET[15:0];
+        reg_weight = WEIGHT_RESET;
+        weight_in_force(now);
         config_in_force(now);
       end
     end else begin
@@ -1196,6 +1214,7 @@ module tpr_tb;
     if (model_aw && model_w && !model_b) begin
       model_b = 1'b1;
       commits++;
+      expected_bresp = RESP_OKAY;
       if (write_busy) request_edge[write_current.tag] = now;
       if (model_aw_addr == REG_CLUSTER_ENABLE) begin
         committed = merge_bytes({24'd0, reg_enable}, model_w_data, model_w_strb);
@@ -1205,6 +1224,8 @@ module tpr_tb;
         committed = merge_bytes({16'd0, reg_threshold}, model_w_data, model_w_strb);
         reg_threshold = committed[15:0];
         config_in_force(now);
+      end else if (model_aw_addr == REG_WEIGHT) begin
+        commit_weight(model_w_data, model_w_strb, now);
       end
       if (sender_release_on_commit) begin
         sender_release_on_commit = 1'b0;
@@ -1232,7 +1253,8 @@ module tpr_tb;
         if (s_axil_bvalid !== model_b) fail($sformatf("BVALID %0d, expected %0d", s_axil_bvalid, model_b));
         if (s_axil_arready !== !model_r) fail($sformatf("ARREADY %0d, expected %0d", s_axil_arready, !model_r));
         if (s_axil_rvalid !== model_r) fail($sformatf("RVALID %0d, expected %0d", s_axil_rvalid, model_r));
-        if (model_b && s_axil_bresp !== 2'b00) fail($sformatf("BRESP %b, OKAY expected", s_axil_bresp));
+        if (model_b && s_axil_bresp !== expected_bresp)
+          fail($sformatf("BRESP %b, %b expected", s_axil_bresp, expected_bresp));
         if (model_r && s_axil_rresp !== 2'b00) fail($sformatf("RRESP %b, OKAY expected", s_axil_rresp));
         if (model_r && model_r_known && s_axil_rdata !== model_r_data)
           fail($sformatf("RDATA %h, expected %h", s_axil_rdata, model_r_data));
@@ -1824,6 +1846,8 @@ module tpr_tb;
   logic [15:0] factor_words [0:1023];
   logic [15:0] vector_words [0:17*2000-1];
 
+`include "tpr_tb_weight.svh"
+
   // keeps the intake busy while feeding is set
   task automatic feeder();
     while (feeding) begin
@@ -1874,10 +1898,16 @@ module tpr_tb;
     step(2);
     drain();
     check_registers();
+`ifdef TPR_WB
+    weight_share();
+`endif
   endtask
 
   task automatic test_latency();
     power_up();
+`ifdef TPR_WB
+    write_weights(32'h3214_2143);
+`endif
     set_returns(1, 0, 1);
     hold_done(8'hFF);
     latency_check = 1'b1;
@@ -2551,6 +2581,9 @@ module tpr_tb;
     check_registers();
     axi_expect(REG_SPLIT_THRESHOLD, 32'd400);
     axi_expect(REG_ERROR, 32'd0);
+`ifdef TPR_WB
+    weight_core_reset();
+`endif
   endtask
 
   task automatic test_axi_reset();
@@ -2624,6 +2657,9 @@ module tpr_tb;
     drain();
     check_registers();
     axi_expect(REG_ERROR, 32'h0);
+`ifdef TPR_WB
+    weight_axi_reset();
+`endif
   endtask
 
   task automatic test_axi();
@@ -2640,7 +2676,7 @@ module tpr_tb;
     axi_expect(REG_CLUSTER_ENABLE, 32'hFF);
     axi_expect(REG_SPLIT_THRESHOLD, 32'h200);
     axi_expect(REG_ERROR, 32'h0);
-    axi_expect(REG_WEIGHT, 32'h0);
+    axi_expect(REG_WEIGHT, weight_read_value());
     check_registers();
     foreach (unmapped[i]) axi_expect(unmapped[i], 32'h0);
 
@@ -2692,7 +2728,7 @@ module tpr_tb;
     axi_write(REG_ERROR, 32'hFFFF_FFFF);
     foreach (unmapped[i]) axi_write(unmapped[i], 32'hFFFF_FFFF);
     axi_expect(REG_ID, ID_VALUE);
-    axi_expect(REG_WEIGHT, 32'h0);
+    axi_expect(REG_WEIGHT, weight_read_value());
     check_registers();
     foreach (unmapped[i]) axi_expect(unmapped[i], 32'h0);
 
@@ -2734,6 +2770,9 @@ module tpr_tb;
     drain();
     axi_write(REG_CLUSTER_ENABLE, 32'hFF);
     check_registers();
+`ifdef TPR_WB
+    weight_register();
+`endif
   endtask
 
   task automatic test_guard();
@@ -2874,6 +2913,12 @@ module tpr_tb;
       if (chance(40)) void'(issue(1'b1, REG_CLUSTER_ENABLE, 32'(8'(random_word()) | 8'h81), 4'hF, random_below(3),
                                   random_below(3), random_below(3), 1'b0, '0, '0));
       if (chance(40)) void'(issue(1'b0, 12'(4 * random_below(26)), '0, '0, 0, 0, random_below(3), 1'b0, '0, '0));
+`ifdef TPR_WB
+      // clusters 0 and 7 are always enabled, so keeping their weights nonzero keeps a cluster eligible
+      if (chance(30)) void'(issue(1'b1, REG_WEIGHT, random_word() | 32'h1000_0001, 4'hF, random_below(3), random_below(3),
+                                  random_below(3), 1'b0, '0, '0));
+      if (chance(5)) void'(issue(1'b1, REG_WEIGHT, 32'h0, 4'hF, 0, 0, 0, 1'b0, '0, '0));
+`endif
       void'(issue(1'b0, REG_STATUS, '0, '0, 0, 0, random_below(2), 1'b0, '0, '0));
     end
     hold_credit(8'h00);
@@ -2913,6 +2958,9 @@ module tpr_tb;
       drain();
       axi_write(REG_CLUSTER_ENABLE, 32'hFF);
       check_registers();
+`ifdef TPR_WB
+      weight_probe($sformatf("after random phase %0d", phase));
+`endif
     end
   endtask
 
@@ -2991,123 +3039,37 @@ module tpr_tb;
     started = 1'b1;
   end
 
-  initial begin
-    wait (started);
-    if (test_name == "workload") begin
-      test_workload();
-      step(4);
-      finish_run();
-    end
-  end
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "split": test_split();
+      "cull": test_cull();
+      "credit": test_credit();
+      "order": test_order();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "axi": test_axi();
+      "guard": test_guard();
+      "random": test_random();
+      "reuse": test_reuse();
+      "weight": test_weight();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
+    int from;
     wait (started);
-    if (test_name == "latency") begin
-      test_latency();
-      step(4);
-      finish_run();
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        run_test(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
     end
+    step(4);
+    finish_run();
   end
-
-  initial begin
-    wait (started);
-    if (test_name == "split") begin
-      test_split();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "cull") begin
-      test_cull();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "credit") begin
-      test_credit();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "order") begin
-      test_order();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "axi_reset") begin
-      test_axi_reset();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "axi") begin
-      test_axi();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "guard") begin
-      test_guard();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "random") begin
-      test_random();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "reuse") begin
-      test_reuse();
-      step(4);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    step(2);
-    if (!(test_name inside {"workload", "latency", "split", "cull", "credit", "order", "core_reset", "axi_reset", "axi",
-                            "guard", "random", "reuse"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
-  end
-
 
 endmodule

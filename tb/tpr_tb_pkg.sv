@@ -24,6 +24,9 @@ package tpr_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5450_0001;
   localparam logic [31:0] ENABLE_RESET = 32'h0000_00FF;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0200;
+  localparam logic [31:0] WEIGHT_RESET = 32'h1111_1111;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   typedef struct packed {
     logic [15:0] id;
