@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A
 second reading of the plan later gave five more cases (SR-1 to SR-5). Every case below held for the plan as
-it then stood, and the specification was changed for each. The last column names the test or run that
-covers it. Test names are runs of the top-level testbench (``+test=NAME``).
+it then stood, and the specification was changed for each. Working the weighted-balancing revision's cases
+through the specification and its reload model gave WB-1 to WB-5. The first three hold for the specification
+as written and are settled by its rules, made precise here. The others are open, and the fix column gives what
+the testbench assumes meanwhile. The last column names the test or run that covers each case. Test names are
+runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,8 @@ covers it. Test names are runs of the top-level testbench (``+test=NAME``).
        cluster with load for good after a weight change, and a zero weight made a cluster the cheapest.
      - Unscaled load kept beside the scaled one, reload on a weight write, zero weight masks eligibility,
        an all-zero write gets SLVERR, 22-bit loads.
-     - weighted-balancing testbench, built with that revision; not tested in the base
+     - ``weight`` on ``tpr_wb`` (15 to 1 and 1 to 15 with work outstanding, zero weight), ``axi`` (SLVERR);
+       the reload model
    * - DR-3
      - serious
      - The pick ignored credit, so a cluster with no credit and a low load kept receiving cheap batches.
@@ -108,4 +112,41 @@ covers it. Test names are runs of the top-level testbench (``+test=NAME``).
        a scaled load that never returns to zero.
      - During the reload hold, the waiting batch and completions in flight are scaled again with the new
        weights.
-     - weighted-balancing testbench, built with that revision; not tested in the base
+     - ``weight`` on ``tpr_wb`` (a batch waiting at the pick through the write); the reload model
+   * - WB-1
+     - serious
+     - A completion returned at the commit edge of a ``WEIGHT`` write leaves the unscaled load at the second
+       held edge. A reload that loads the scaled load with the product of the first held edge leaves that
+       completion's cost times the new weight on the scaled load for good.
+     - The second held edge loads the product less that edge's completion at the new weight, so completions
+       during the reload reach both loads.
+     - ``weight`` (completions from 3 edges before the commit to 2 after); reload model (``RELOAD_AFTER_DONE``)
+   * - WB-2
+     - serious
+     - A batch loaded into C6 at the commit edge is scaled with the old weights. From weight 1 to 2 its
+       cluster's scaled load falls below zero when the batch completes.
+     - The batch at the pick is scaled again at both held edges, whenever it arrived.
+     - ``weight`` (intake at every edge from 9 before the commit to 1 after); reload model
+       (``RESCALE_WAITING``)
+   * - WB-3
+     - moderate
+     - A write that clears the last nonzero weight through its byte strobes (weights 0x1100, 0x00 written to
+       byte 1) passes a check made on ``WDATA`` alone, and every cluster becomes ineligible, so the intake stalls
+       until software writes the weights again.
+     - The refusal is judged on the value after ``WSTRB`` is applied.
+     - ``axi`` (two writes refused through their strobes)
+   * - WB-4
+     - moderate
+     - The interface document gives ``WEIGHT`` only as the base revision's reserved register. For ``tpr_wb`` it
+       does not state the register's 32 bits (the base rule ignores bits 31:16 of ``WDATA``), its SLVERR
+       response, that ``LOAD[k]`` reads the unscaled load, or which edges the reload holds.
+     - Open. The testbench takes the specification's Weighted balancing section: 32 bits, SLVERR, unscaled
+       ``LOAD``, and a write in force from edge ``w + 1`` holding the picks at ``w + 1`` and ``w + 2``.
+     - ``axi``, ``weight``; hold placement checked only to within 8 edges
+   * - WB-5
+     - moderate
+     - At weight 15 the 22-bit scaled load holds 28 batches of the largest cost (9,800 x 15), where the
+       interface states 427 for a cluster that lags its completions. A cluster 29 such batches behind wraps its
+       scaled load and is then picked as the least loaded.
+     - Open. The interface should give the bound for ``tpr_wb``.
+     - not tested
