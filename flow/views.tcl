@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] corners.tcl]
 if {[llength $corners] != 1} {
   fail "views are written in a session of one corner, not $corners"
 }
-set corner [lindex $corners 0]
 set view $::env(VIEW)
 read_db $::env(IN_DB)
 set block [design_block]
@@ -85,12 +84,6 @@ if {$view eq "abstract"} {
   exit
 }
 
-# parasitics
-# The kit has one set of extraction rules, so every corner's SPEF comes from the same rules and differs
-# from the others only if the database does.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${top}_$view.spef
-
 # constraints for the model
 # The model would count the clock port's driving cell into every arc, which makes hold at the top look
 # better than it is, so the driving cells are left out. It also gives no arc to a port of a clock that is
@@ -112,6 +105,11 @@ set model_sdc $::env(REPORT_DIR)/${top}_model_$view.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $constraints
 close $file
+
+# parasitics
+# The kit has one set of extraction rules, so the SPEF of every corner is the same extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${top}_$view.spef
 
 # The parasitics are read before the constraints, which measure the clock arrival on them, and again
 # after, because a port load set after a SPEF is timed only once the SPEF is read again.
