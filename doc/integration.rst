@@ -259,15 +259,16 @@ No view is kept in the repository.
      - Made by
      - Use
    * - ``tpr.gds``
-     - ``flow/gds.py``, from the final DEF with the kit's cell layouts; the SRAM macros are empty cells,
-       because the kit has no layout for them
+     - ``flow/gds.py``, from the final DEF with the kit's cell layouts. The SRAM macros are empty cells,
+       because the kit has no layout for them.
      - merge into the chip's GDS, with the chip's own SRAM layouts
    * - ``tpr.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, with M7 redrawn around the top's tracks
      - floorplan, placement and routing of the chip
    * - ``tpr_ss.lib``, ``tpr_tt.lib``, ``tpr_ff.lib``
      - ``write_timing_model`` in the functional mode, one corner to a session
-     - timing of the chip at SS, TT and FF; library ``tpr_<corner>`` or ``tpr_wb_<corner>``, cell ``tpr``
+     - timing of the chip at SS, TT and FF, with library ``tpr_<corner>`` or ``tpr_wb_<corner>`` and cell
+       ``tpr``
    * - ``tpr.v``
      - ``write_verilog`` of the final database, fill cells left out
      - flat timing and gate-level simulation of the chip
@@ -282,8 +283,8 @@ Each timing model is written in a session that holds its corner alone, because w
 the fast model took the slow corner's clock-to-output and hid hold at the top. The models are written from a
 copy of the functional constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise
 count into every arc. The arcs are computed with the functional mode's derates, 5% on cells and wires and 10%
-on the SRAM macros. No model covers scan shift, which flat timing with ``tpr.v`` and ``tpr_scan_shift.sdc``
-does.
+on the SRAM macros. No model covers scan shift, for which flat timing with ``tpr.v``, the SPEF and
+``tpr_scan_shift.sdc`` serves.
 
 ``write_timing_model`` gives no arc to a port of a clock generated inside the block, so in the model session
 the registers of ``axi_clk`` are timed on ``clk`` through their clock gate. The ``s_axil_*`` arcs are therefore
@@ -350,8 +351,8 @@ Revisions
      - the same
    * - ``WEIGHT`` (0x060)
      - reserved, reads zero, writes ignored
-     - read-write, cluster ``k``'s 4-bit weight at bits ``4k+3:4k``, each resetting to 1; weight 0 disables
-       the cluster
+     - read-write, cluster ``k``'s 4-bit weight at bits ``4k+3:4k``, each resetting to 1. A weight of 0
+       disables the cluster.
    * - write responses
      - always OKAY
      - SLVERR for a ``WEIGHT`` write that would make every weight zero, which keeps the old value
@@ -360,7 +361,7 @@ Revisions
      - written to ``WEIGHT`` (clusters 4 to 7)
    * - pick
      - least ``load + cost``
-     - least scaled load plus the batch cost times the weight; held for two cycles after a ``WEIGHT`` write
+     - least scaled load plus the batch cost times the weight, held for two cycles after a ``WEIGHT`` write
    * - latency and rate
      - 13 cycles to the last beat of lane 1, two patches a cycle
      - the same
