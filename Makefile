@@ -36,14 +36,20 @@ PLACE_DENSITY ?= 0.60
 SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
 
+# electrical repair, in percent of the Liberty limits, at the corners that sign-off judges
+SLEW_MARGIN ?= 25
+CAP_MARGIN ?= 10
+SIGNOFF_CORNERS ?= slow typical fast
+
 export PLATFORM_DIR THREADS NETLIST FUNC_SDC LOGIC_AREA_UM2 LOGIC_GROWTH CORE_UTILIZATION ASPECT_RATIO \
-  CORE_MARGIN MACRO_HALO STRAP_PITCH TOP_STRAP_PITCH PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS
+  CORE_MARGIN MACRO_HALO STRAP_PITCH TOP_STRAP_PITCH PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SLEW_MARGIN CAP_MARGIN
 
 # settings that each stage's stamp holds, beside its files
 FLOORPLAN_SETTINGS := $(PLATFORM_DIR) $(LOGIC_AREA_UM2) $(LOGIC_GROWTH) $(CORE_UTILIZATION) $(ASPECT_RATIO) \
   $(CORE_MARGIN) $(MACRO_HALO)
 PDN_SETTINGS := $(PLATFORM_DIR) $(STRAP_PITCH) $(TOP_STRAP_PITCH)
 PLACE_SETTINGS := $(PLATFORM_DIR) $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+DETAIL_PLACE_SETTINGS := $(PLACE_SETTINGS) $(SLEW_MARGIN) $(CAP_MARGIN) $(SIGNOFF_CORNERS)
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -116,8 +122,9 @@ $(STAMPS)/scan_stitch.sha: flow/scan_stitch.tcl flow/setup.tcl $(BUILD)/global_p
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call openroad_stage,scan_stitch,$(BUILD)/global_place.odb)
 
-$(STAMPS)/detail_place.sha: flow/detail_place.tcl flow/setup.tcl $(BUILD)/scan_stitch.odb $(FUNC_SDC) FORCE
-	$(call stamp,$(PLACE_SETTINGS))
+$(STAMPS)/detail_place.sha: flow/detail_place.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/scan_stitch.odb $(FUNC_SDC) FORCE
+	$(call stamp,$(DETAIL_PLACE_SETTINGS))
+$(BUILD)/detail_place.odb: private CORNERS = $(SIGNOFF_CORNERS)
 $(BUILD)/detail_place.odb: $(STAMPS)/detail_place.sha
 	$(call openroad_stage,detail_place,$(BUILD)/scan_stitch.odb)
 

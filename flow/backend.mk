@@ -15,8 +15,11 @@ HOLD_MARGIN ?= 15
 SRAM_HOLD_DERATE ?= 1.5
 HOLD_CORNER ?= fast
 
-# routing; at 0.25 the global route overflowed only at the dispatch queues' pin fronts, with 25% usage overall
-ROUTING_ADJUSTMENT ?= 0.15
+# routing
+# At 0.15 on every layer, run 08 put 57% of its global-route demand on M2 and M3, which hold the pin access,
+# and M7 carried 6%. Its detailed route began with 15,959 markers and took three hours. Reserving more of M2
+# and M3 moved 30% of their demand to M4 to M7 at no overflow and 2% less wire (run 10).
+ROUTING_ADJUSTMENTS ?= M2 0.55 M3 0.45 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 ROUTE_ITERATIONS ?= 64
 ROUTE_THREADS ?= 8
 # detailed routing took just over three hours on eight threads of a slower host
@@ -39,18 +42,19 @@ GDS_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_LENGTH CTS_BALANCE_TOLERANCE \
-  SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_DERATE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ITERATIONS ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS CORNERS
+  SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_DERATE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ITERATIONS ROUTING_ADJUSTMENTS ROUTE_ITERATIONS FILL_CELLS CORNERS
 
 CTS_SETTINGS := CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS=$(CTS_BUFFERS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
   CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MAX_WIRE_LENGTH=$(CTS_MAX_WIRE_LENGTH) \
   CTS_BALANCE_TOLERANCE=$(CTS_BALANCE_TOLERANCE)
-REPAIR_SETTINGS := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+REPAIR_SETTINGS := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN)
 HOLD_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_DERATE=$(SRAM_HOLD_DERATE) HOLD_CORNER=$(HOLD_CORNER)
-ROUTE_SETTINGS := ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) $(REPAIR_SETTINGS)
+ROUTE_SETTINGS := ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS) $(REPAIR_SETTINGS) CORNERS=$(SIGNOFF_CORNERS)
 DETAIL_ROUTE_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
-ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN) \
+  CAP_MARGIN=$(CAP_MARGIN)
 ECO_ROUTE_SETTINGS := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
-FINISH_SETTINGS := FILL_CELLS=$(FILL_CELLS)
+FINISH_SETTINGS := FILL_CELLS=$(FILL_CELLS) CORNERS=$(SIGNOFF_CORNERS)
 BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha eco_route.sha finish.sha gds.sha views.sha)
 
 .PHONY: cts repair repair_hold global_route detail_route route eco eco_route finish gds views clean_backend
@@ -96,6 +100,7 @@ $(BUILD)/repair_hold.odb: $(STAMPS)/repair_hold.sha
 $(STAMPS)/global_route.sha: flow/global_route.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/repair_hold.odb $(FUNC_SDC) FORCE
 	$(stamp)
 $(BUILD)/global_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
+$(BUILD)/global_route.odb: private CORNERS = $(SIGNOFF_CORNERS)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route.sha
 	$(call openroad_stage,global_route,$(BUILD)/repair_hold.odb)
 
@@ -122,6 +127,7 @@ $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 # final database with its DEF, netlist, parasitics and constraints beside it
 $(STAMPS)/finish.sha: flow/finish.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_route.odb $(FUNC_SDC) FORCE
 	$(stamp)
+$(FINAL).odb: private CORNERS = $(SIGNOFF_CORNERS)
 $(FINAL).odb: $(STAMPS)/finish.sha
 	$(call openroad_stage,finish,$(BUILD)/eco_route.odb)
 

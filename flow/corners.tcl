@@ -21,6 +21,13 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# Slew and capacitance are repaired to the Liberty limits that sign-off applies, at every corner the
+# session holds, less a margin: run 08 estimated its long placement-buffer nets under 320 ps and
+# measured them up to 384 ps once extracted.
+proc repair_electrical {} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
 # the constraints once the tree is built, so that port budgets count from its mean arrival
 proc read_built_constraints {} {
   set ::clock_tree_built 1

@@ -1,8 +1,8 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 read_db $::env(IN_DB)
 read_constraints $::env(FUNC_SDC)
-source $platform/setRC.tcl
+set_wire_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
@@ -11,7 +11,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # freed here to get its buffer tree to the 10,000 scan enables.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 use_delay_cells_for_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -10,7 +10,9 @@ free_scan_enable
 hold_apart_from_generated_clocks
 
 # routing
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -18,7 +20,7 @@ report_corners "after global routing"
 
 # repair on routed parasitics
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 use_delay_cells_for_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 report_corners "before repair"
 
 # slew, capacitance and fanout on the nets that the tree and placement left
-repair_design
+repair_electrical
 
 # setup, then hold at both corners
 # The hold margin covers the change from estimated to extracted parasitics at the fast corner.
