@@ -965,8 +965,8 @@ module tpr_tb;
       key_high[k] = longint'(weight[k]) * (high[k] + batches[b].cost);
     end
     if (!possible[c]) begin
-      fail($sformatf("batch %0d (intake edge %0d) picked cluster %0d, which was not eligible (enable %h..%h, credit %0d..%0d, beats %0d, staging busy %0d)",
-                     b, e, c, all_enable, any_enable,
+      fail($sformatf("batch %0d (intake edge %0d) picked cluster %0d, which was not eligible (enable %h..%h, nonzero weight %h..%h, credit %0d..%0d, beats %0d, staging busy %0d)",
+                     b, e, c, all_enable, any_enable, weight_all, weight_any,
                      INIT_CREDIT - charged_beats[c] + credits_by(c, e - 1),
                      INIT_CREDIT - charged_beats[c] + credits_by(c, f - 3), beats, busy[c]));
     end
