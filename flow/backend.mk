@@ -176,8 +176,8 @@ $(STAMPS)/views.sha: flow/views.tcl flow/corners.tcl flow/setup.tcl $(FINAL).odb
 	$(call stamp,$(VIEW_LIBRARY))
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views.sha
 	$(call views_session,$*,$(view_corner.$*))
-$(VIEWS)/$(DESIGN)_tt.lib: | $(VIEWS)/$(DESIGN)_ss.lib
-$(VIEWS)/$(DESIGN)_ff.lib: | $(VIEWS)/$(DESIGN)_tt.lib
+$(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_tt.spef: | $(VIEWS)/$(DESIGN)_ss.lib
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef: | $(VIEWS)/$(DESIGN)_tt.lib
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
 	$(call views_session,abstract,slow)
