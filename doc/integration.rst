@@ -293,7 +293,8 @@ chip's AXI4-Lite clock rises, the chip times them as two-cycle paths for setup, 
 launch edge.
 
 The kit has a single set of extraction rules, so the three SPEF files come from the same rules and differ only in
-their date line. On run 08 they equal the finishing session's extraction line for line, apart from the date. The
+their date line. On run 08 each holds 77,071 nets in 128 MB and equals the finishing session's extraction
+line for line, apart from the date. The
 two SDC files source the sign-off tool's ``sdc.tcl`` to find the mean clock arrival, so they read only where that
 file is installed. ``VDD`` and ``VSS`` appear in the timing models as input pins with no capacitance and no arc.
 
