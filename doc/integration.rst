@@ -295,7 +295,8 @@ launch edge.
 The kit has a single set of extraction rules, so the three SPEF files come from the same rules and differ only in
 their date line. On run 08 each holds 77,071 nets in 128 MB and equals the finishing session's extraction
 line for line, apart from the date. The two SDC files source the sign-off tool's ``sdc.tcl`` to find the mean
-clock arrival, so they read only where that file is installed. ``VDD`` and ``VSS`` appear in the timing models as input pins with no capacitance and no arc.
+clock arrival, so they read only where that file is installed. ``VDD`` and ``VSS`` appear in the timing models
+as input pins with no capacitance and no arc.
 
 The views of the run 08 database were built with ``make views`` and read back. ``check_abstract`` read the LEF
 in OpenROAD and found all 2,013 pins with the database's shapes, 855 top tracks open and 1,710 block tracks
