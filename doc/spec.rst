@@ -303,6 +303,40 @@ Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. The SRAM rea
 derate, is registered next to each bank before the crossbar, and the pair buses then have one full cycle to
 reach the port registers.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs timing on estimated parasitics, so each margin covers the change that run 08 measured from
+its estimates to the extracted parasitics that sign-off reads. Hold is repaired with ``HOLD_MARGIN`` of
+15 ps at every endpoint. At FF, 99% of the endpoints of each class lost less than 12 ps once extracted, and
+the worst lost 22 ps. The constant-store write-data pins lost up to 35 ps, because their wires are long and
+the macro views are typical only. In the fast-corner hold repair alone, the 50 ps hold checks of every SRAM
+input are therefore derated by 1.5, which asks 40 ps of margin there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints (run 08, FF)
+     - 1% loss
+     - Worst loss
+     - Margin
+   * - scan hops, functional data, ports
+     - 12.0 ps
+     - 22.0 ps
+     - 15 ps
+   * - SRAM address and control, queue and order-table data
+     - 11.4 ps
+     - 15.5 ps
+     - 40 ps
+   * - constant-store write data
+     - 32.9 ps
+     - 35.1 ps
+     - 40 ps
+
+Slew and capacitance are repaired to the Liberty limits (320 ps, and each output's own capacitance limit)
+less 25% and 10%, at SS, TT and FF before the clock tree and after global routing. Run 08 repaired to the full limit at
+two corners, and its long placement-buffer nets measured up to 384 ps at SS once extracted, 20% over.
+
 Resets and test
 ---------------
 
