@@ -94,6 +94,10 @@ module tpr
   // configuration and status
   logic [CLUSTERS-1:0]                cfg_cluster_enable;
   logic [COST_W-1:0]                  cfg_split_threshold;
+`ifdef TPR_WB
+  logic [CLUSTERS-1:0][WEIGHT_W-1:0]  cfg_weight;
+  logic                               weight_reload;
+`endif
   logic                               error_clear_valid;
   logic [2*CLUSTERS-1:0]              error_clear;
   logic [1:0]                         status;
@@ -280,6 +284,10 @@ module tpr
     .cl_done_cost(cl_done_cost),
     .order_room(order_room),
     .cfg_cluster_enable(cfg_cluster_enable),
+`ifdef TPR_WB
+    .cfg_weight(cfg_weight),
+    .weight_reload(weight_reload),
+`endif
     .word_freed(word_freed),
     .queue_oldest_valid(queue_oldest_valid),
     .queue_oldest_seq(queue_oldest_seq),
@@ -395,6 +403,10 @@ module tpr
     .s_axil_rresp(s_axil_rresp),
     .cfg_cluster_enable(cfg_cluster_enable),
     .cfg_split_threshold(cfg_split_threshold),
+`ifdef TPR_WB
+    .cfg_weight(cfg_weight),
+    .weight_reload(weight_reload),
+`endif
     .error_clear_valid(error_clear_valid),
     .error_clear(error_clear),
     .status(status),

@@ -17,6 +17,12 @@ module tpr_arbiter
 
   input  logic order_room,
   input  logic [CLUSTERS-1:0] cfg_cluster_enable,
+  // The weighted revision's ports stand under its define, because any port added to the base revision
+  // reorders its synthesized netlist.
+`ifdef TPR_WB
+  input  logic [CLUSTERS-1:0][WEIGHT_W-1:0] cfg_weight,
+  input  logic weight_reload,
+`endif
 
   input  logic [CLUSTERS-1:0] word_freed,
   input  logic [CLUSTERS-1:0] queue_oldest_valid,
@@ -171,8 +177,56 @@ module tpr_arbiter
   logic main_clk;
   logic skid_clk;
 
+  // weight reload
+  // A committed weight write holds the pick for two cycles. The first rescales the cost of the batch in
+  // c6, the second reloads every scaled load from its unscaled load, and the pick resumes on the third.
+  if (WEIGHTED) begin : g_reload
+    logic [CLUSTERS-1:0][WEIGHT_W-1:0] weight;
+    logic reload_request;
+    logic reload_first;
+    logic reload_second;
+    logic reload_seen;
+    logic hold;
+    logic [COST_W-1:0] scale_cost;
+    logic main_cost_clk;
+
+`ifdef TPR_WB
+    assign weight = cfg_weight;
+    assign reload_request = weight_reload;
+`endif
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reload_seen <= 1'b0;
+        reload_second <= 1'b0;
+      end else begin
+        reload_seen <= reload_request;
+        reload_second <= reload_first;
+      end
+    end
+
+    assign reload_first = reload_request & !reload_seen;
+    assign hold = reload_first | reload_second;
+
+    // cost to scale: the incoming batch, the skid's batch as it moves up, or the held batch at a reload
+    assign scale_cost = reload_first & main_valid ? main_batch.cost : skid_valid ? skid_batch.cost : batch.cost;
+
+    tpr_clock_gate u_main_cost_gate (
+      .clk(clk),
+      .enable(main_load | (reload_first & main_valid)),
+      .test_enable(test_enable),
+      .gated_clk(main_cost_clk)
+    );
+  end
+
   assign batch_ready = !skid_valid;
-  assign advance = !main_valid | pick_any;
+
+  // c6 stays put in the reload's second cycle, because the multipliers are then busy with the loads
+  if (WEIGHTED) begin : g_reload_advance
+    assign advance = (!main_valid & !g_reload.reload_second) | pick_any;
+  end else begin : g_advance
+    assign advance = !main_valid | pick_any;
+  end
   assign main_load = advance & (skid_valid | batch_valid);
   assign skid_load = !advance & batch_valid & !skid_valid;
 
@@ -223,8 +277,14 @@ module tpr_arbiter
   logic [CLUSTERS-1:0] eligible;
 
   for (genvar k = 0; k < CLUSTERS; k++) begin : g_eligible
-    assign eligible[k] = main_valid & order_room & cfg_cluster_enable[k] & (credit_q[k] >= CREDIT_W'(main_batch.beats))
-                         & (free_q[k] >= FREE_W'(main_batch.words)) & (busy_q[k] == 2'd0);
+    if (WEIGHTED) begin : g_weighted
+      assign eligible[k] = main_valid & order_room & cfg_cluster_enable[k] & (credit_q[k] >= CREDIT_W'(main_batch.beats))
+                           & (free_q[k] >= FREE_W'(main_batch.words)) & (busy_q[k] == 2'd0) & (g_reload.weight[k] != '0)
+                           & !g_reload.hold;
+    end else begin : g_plain
+      assign eligible[k] = main_valid & order_room & cfg_cluster_enable[k] & (credit_q[k] >= CREDIT_W'(main_batch.beats))
+                           & (free_q[k] >= FREE_W'(main_batch.words)) & (busy_q[k] == 2'd0);
+    end
   end
 
   assign pick_any = |eligible;
@@ -258,8 +318,10 @@ module tpr_arbiter
     end
   end
 
-  // cost of the batch that the pick will see next cycle
+  // cost of the batch that the pick will see next cycle; the weighted revision scales its own
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [COST_W-1:0] next_cost;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign next_cost = !advance ? main_batch.cost : skid_valid ? skid_batch.cost : batch.cost;
 
@@ -279,7 +341,12 @@ module tpr_arbiter
 
     assign done_amount = done_valid_c6[k] ? done_cost_c6[k] : '0;
     assign rest_difference = {2'b00, load_q[k]} - (LOAD_W+2)'(done_amount);
-    assign pick_difference = {1'b0, sum_q[k]} - (LOAD_W+2)'(done_amount);
+    if (WEIGHTED) begin : g_unscaled_pick
+      // the sum holds the scaled load, so the unscaled one is charged here
+      assign pick_difference = {2'b00, load_q[k]} + (LOAD_W+2)'(main_batch.cost) - (LOAD_W+2)'(done_amount);
+    end else begin : g_sum_pick
+      assign pick_difference = {1'b0, sum_q[k]} - (LOAD_W+2)'(done_amount);
+    end
     assign rest_load = rest_difference[LOAD_W+1] ? '0 : rest_difference[LOAD_W-1:0];
     assign pick_load_value = pick_difference[LOAD_W+1] ? '0 : pick_difference[LOAD_W-1:0];
     assign next_load = win[k] ? pick_load_value : rest_load;
@@ -289,31 +356,136 @@ module tpr_arbiter
     assign rest_free = free_q[k] + FREE_W'(word_freed[k]);
     assign pick_free = rest_free - FREE_W'(main_batch.words);
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        load_q[k] <= '0;
-        sum_q[k] <= '0;
-        credit_q[k] <= CREDIT_W'(INIT_CREDIT);
-        free_q[k] <= FREE_W'(QUEUE_DEPTH);
-        busy_q[k] <= '0;
-        error_load_underflow[k] <= 1'b0;
-        error_credit_overflow[k] <= 1'b0;
-      end else begin
-        load_q[k] <= next_load;
-        sum_q[k] <= {1'b0, next_load} + SUM_W'(next_cost);
-        if (win[k]) begin
-          credit_q[k] <= pick_credit;
-        end else if (!credit_overflow) begin
-          credit_q[k] <= rest_credit;
+    if (WEIGHTED) begin : g_scaled
+      logic [LOAD_W-1:0] multiplicand;
+      logic [LOAD_W-1:0] product;
+      logic [SCALED_COST_W-1:0] done_product;
+      logic [SCALED_COST_W-1:0] done_scaled_c6;
+      logic [SCALED_COST_W-1:0] main_scaled_cost;
+      logic [SCALED_COST_W-1:0] next_scaled_cost;
+      logic [SCALED_COST_W-1:0] scaled_done;
+      logic [LOAD_W-1:0] scaled_load_q;
+      logic [LOAD_W+1:0] rest_scaled_difference;
+      logic [LOAD_W+1:0] pick_scaled_difference;
+      logic [LOAD_W-1:0] rest_scaled_load;
+      logic [LOAD_W-1:0] pick_scaled_load;
+      logic [LOAD_W-1:0] next_scaled_load;
+
+      // c6 scaling of the batch cost, or in a reload's second cycle of the unscaled load as it leaves
+      // that cycle; the product wraps at 22 bits as a load does
+      assign multiplicand = g_reload.reload_second ? rest_load : LOAD_W'(g_reload.scale_cost);
+
+      tpr_booth_multiplier #(
+        .A_W(LOAD_W),
+        .B_W(WEIGHT_W),
+        .ADDENDS(1),
+        .C_W(1),
+        .P_W(LOAD_W)
+      ) u_cost_multiplier (
+        .multiplicand(multiplicand),
+        .multiplier(g_reload.weight[k]),
+        .addend('0),
+        .product(product)
+      );
+
+      always_ff @(posedge g_reload.main_cost_clk) begin
+        main_scaled_cost <= product[SCALED_COST_W-1:0];
+      end
+
+      assign next_scaled_cost = !advance ? main_scaled_cost : product[SCALED_COST_W-1:0];
+
+      // completions are scaled by the weight in force on their way into c6
+      tpr_booth_multiplier #(
+        .A_W(COST_W),
+        .B_W(WEIGHT_W),
+        .ADDENDS(1),
+        .C_W(1),
+        .P_W(SCALED_COST_W)
+      ) u_done_multiplier (
+        .multiplicand(done_cost_pin[k]),
+        .multiplier(g_reload.weight[k]),
+        .addend('0),
+        .product(done_product)
+      );
+
+      always_ff @(posedge done_c6_clk) begin
+        done_scaled_c6 <= done_product;
+      end
+
+      // scaled load, both outcomes of the pick formed ahead of it
+      assign scaled_done = done_valid_c6[k] ? done_scaled_c6 : '0;
+      assign rest_scaled_difference = {2'b00, scaled_load_q} - (LOAD_W+2)'(scaled_done);
+      assign pick_scaled_difference = {1'b0, sum_q[k]} - (LOAD_W+2)'(scaled_done);
+      assign rest_scaled_load = rest_scaled_difference[LOAD_W+1] ? '0 : rest_scaled_difference[LOAD_W-1:0];
+      assign pick_scaled_load = pick_scaled_difference[LOAD_W+1] ? '0 : pick_scaled_difference[LOAD_W-1:0];
+
+      // a reload takes the new weight times the unscaled load, which has this cycle's completion already
+      assign next_scaled_load = win[k] ? pick_scaled_load : g_reload.reload_second ? product : rest_scaled_load;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          load_q[k] <= '0;
+          sum_q[k] <= '0;
+          scaled_load_q <= '0;
+          credit_q[k] <= CREDIT_W'(INIT_CREDIT);
+          free_q[k] <= FREE_W'(QUEUE_DEPTH);
+          busy_q[k] <= '0;
+          error_load_underflow[k] <= 1'b0;
+          error_credit_overflow[k] <= 1'b0;
+        end else begin
+          load_q[k] <= next_load;
+          sum_q[k] <= {1'b0, next_scaled_load} + SUM_W'(next_scaled_cost);
+          scaled_load_q <= next_scaled_load;
+          if (win[k]) begin
+            credit_q[k] <= pick_credit;
+          end else if (!credit_overflow) begin
+            credit_q[k] <= rest_credit;
+          end
+          free_q[k] <= win[k] ? pick_free : rest_free;
+          if (win[k]) begin
+            busy_q[k] <= 2'(main_batch.words - 3'd1);
+          end else if (busy_q[k] != 2'd0) begin
+            busy_q[k] <= busy_q[k] - 2'd1;
+          end
+          error_load_underflow[k] <= win[k] ? pick_difference[LOAD_W+1] : rest_difference[LOAD_W+1];
+          error_credit_overflow[k] <= credit_overflow;
         end
-        free_q[k] <= win[k] ? pick_free : rest_free;
-        if (win[k]) begin
-          busy_q[k] <= 2'(main_batch.words - 3'd1);
-        end else if (busy_q[k] != 2'd0) begin
-          busy_q[k] <= busy_q[k] - 2'd1;
+      end
+
+      // outside a reload the scaled load is the weight times the unscaled load, while neither wraps
+      a_scaled_load: assert property (@(posedge clk) disable iff (!rst_n)
+        !g_reload.hold & (load_q[k] * g_reload.weight[k] < 2 ** LOAD_W)
+        |-> scaled_load_q == LOAD_W'(load_q[k] * g_reload.weight[k]));
+      a_scaled_sum: assert property (@(posedge clk) disable iff (!rst_n)
+        !g_reload.hold & main_valid & (load_q[k] * g_reload.weight[k] < 2 ** LOAD_W)
+        |-> sum_q[k] == SUM_W'(scaled_load_q) + SUM_W'(main_batch.cost) * SUM_W'(g_reload.weight[k]));
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          load_q[k] <= '0;
+          sum_q[k] <= '0;
+          credit_q[k] <= CREDIT_W'(INIT_CREDIT);
+          free_q[k] <= FREE_W'(QUEUE_DEPTH);
+          busy_q[k] <= '0;
+          error_load_underflow[k] <= 1'b0;
+          error_credit_overflow[k] <= 1'b0;
+        end else begin
+          load_q[k] <= next_load;
+          sum_q[k] <= {1'b0, next_load} + SUM_W'(next_cost);
+          if (win[k]) begin
+            credit_q[k] <= pick_credit;
+          end else if (!credit_overflow) begin
+            credit_q[k] <= rest_credit;
+          end
+          free_q[k] <= win[k] ? pick_free : rest_free;
+          if (win[k]) begin
+            busy_q[k] <= 2'(main_batch.words - 3'd1);
+          end else if (busy_q[k] != 2'd0) begin
+            busy_q[k] <= busy_q[k] - 2'd1;
+          end
+          error_load_underflow[k] <= win[k] ? pick_difference[LOAD_W+1] : rest_difference[LOAD_W+1];
+          error_credit_overflow[k] <= credit_overflow;
         end
-        error_load_underflow[k] <= win[k] ? pick_difference[LOAD_W+1] : rest_difference[LOAD_W+1];
-        error_credit_overflow[k] <= credit_overflow;
       end
     end
   end

@@ -10,7 +10,7 @@ module tpr_axil_regs
   input  logic [11:0]                        s_axil_awaddr,
   input  logic                               s_axil_wvalid,
   output logic                               s_axil_wready,
-  // no register holds bits above 15
+  // no register of the base revision holds bits above 15
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                        s_axil_wdata,
   input  logic [3:0]                         s_axil_wstrb,
@@ -28,6 +28,11 @@ module tpr_axil_regs
 
   output logic [CLUSTERS-1:0]                cfg_cluster_enable,
   output logic [COST_W-1:0]                  cfg_split_threshold,
+  // the weighted revision's ports stand under its define, so that the base revision's netlist is unchanged
+`ifdef TPR_WB
+  output logic [CLUSTERS-1:0][WEIGHT_W-1:0]  cfg_weight,
+  output logic                               weight_reload,
+`endif
   output logic                               error_clear_valid,
   output logic [2*CLUSTERS-1:0]              error_clear,
 
@@ -51,24 +56,32 @@ module tpr_axil_regs
   localparam logic [11:0] ADDRESS_CULL_COUNT = 12'h01C;
   localparam logic [11:0] ADDRESS_LOAD = 12'h020;
   localparam logic [11:0] ADDRESS_CREDIT = 12'h040;
+  localparam logic [11:0] ADDRESS_WEIGHT = 12'h060;
 
-  assign s_axil_bresp = 2'b00;
+  // WEIGHT is the only register wider than 16 bits
+  localparam int DATA_W = WEIGHTED ? 32 : 16;
+  localparam int STROBE_W = DATA_W / 8;
+
+  // every response is OKAY but that of a refused weight write
+  if (!WEIGHTED) begin : g_okay
+    assign s_axil_bresp = 2'b00;
+  end
   assign s_axil_rresp = 2'b00;
 
   // write channels
-  logic        aw_held;
-  logic        w_held;
-  logic [11:0] aw_address;
-  logic [15:0] w_data;
-  logic [1:0]  w_strobe;
-  logic        aw_accept;
-  logic        w_accept;
-  logic        aw_have;
-  logic        w_have;
-  logic        write_commit;
-  logic        aw_held_next;
-  logic        w_held_next;
-  logic        bvalid_next;
+  logic                aw_held;
+  logic                w_held;
+  logic [11:0]         aw_address;
+  logic [DATA_W-1:0]   w_data;
+  logic [STROBE_W-1:0] w_strobe;
+  logic                aw_accept;
+  logic                w_accept;
+  logic                aw_have;
+  logic                w_have;
+  logic                write_commit;
+  logic                aw_held_next;
+  logic                w_held_next;
+  logic                bvalid_next;
 
   assign aw_accept = s_axil_awvalid && s_axil_awready;
   assign w_accept = s_axil_wvalid && s_axil_wready;
@@ -100,21 +113,26 @@ module tpr_axil_regs
       aw_address <= s_axil_awaddr;
     end
     if (w_accept) begin
-      w_data <= s_axil_wdata[15:0];
-      w_strobe <= s_axil_wstrb[1:0];
+      w_data <= s_axil_wdata[DATA_W-1:0];
+      w_strobe <= s_axil_wstrb[STROBE_W-1:0];
     end
   end
 
   // write decode
-  logic [11:0] write_address;
-  logic [15:0] write_data;
-  logic [1:0]  write_strobe;
-  logic [15:0] write_mask;
+  logic [11:0]         write_address;
+  logic [DATA_W-1:0]   write_data;
+  logic [STROBE_W-1:0] write_strobe;
+  logic [DATA_W-1:0]   write_mask;
 
   assign write_address = aw_held ? aw_address : s_axil_awaddr;
-  assign write_data = w_held ? w_data : s_axil_wdata[15:0];
-  assign write_strobe = w_held ? w_strobe : s_axil_wstrb[1:0];
-  assign write_mask = {{8{write_strobe[1]}}, {8{write_strobe[0]}}};
+  assign write_data = w_held ? w_data : s_axil_wdata[DATA_W-1:0];
+  assign write_strobe = w_held ? w_strobe : s_axil_wstrb[STROBE_W-1:0];
+
+  if (WEIGHTED) begin : g_word_mask
+    assign write_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
+  end else begin : g_half_mask
+    assign write_mask = {{8{write_strobe[1]}}, {8{write_strobe[0]}}};
+  end
 
   // configuration
   // only a reset of both domains at once restores the configuration, so that neither reset alone
@@ -124,7 +142,8 @@ module tpr_axil_regs
 
   assign enable_written = (cfg_cluster_enable & ~write_mask[CLUSTERS-1:0])
                           | (write_data[CLUSTERS-1:0] & write_mask[CLUSTERS-1:0]);
-  assign threshold_written = (cfg_split_threshold & ~write_mask) | (write_data & write_mask);
+  assign threshold_written = (cfg_split_threshold & ~write_mask[COST_W-1:0])
+                             | (write_data[COST_W-1:0] & write_mask[COST_W-1:0]);
 
   always_ff @(posedge axi_clk) begin
     if (!axil_rst_n && !core_rst_n) begin
@@ -151,7 +170,47 @@ module tpr_axil_regs
 
   always_ff @(posedge axi_clk) begin
     if (write_commit && write_address == ADDRESS_ERROR) begin
-      error_clear <= write_data & write_mask;
+      error_clear <= write_data[2*CLUSTERS-1:0] & write_mask[2*CLUSTERS-1:0];
+    end
+  end
+
+  // cluster weights
+  if (WEIGHTED) begin : g_weight
+    logic [CLUSTERS*WEIGHT_W-1:0] weight;
+    logic                         reload_request;
+    logic [CLUSTERS*WEIGHT_W-1:0] weight_written;
+    logic                         weight_write;
+    logic                         weight_refused;
+
+    assign weight_written = (weight & ~write_mask) | (write_data & write_mask);
+    assign weight_write = write_commit && write_address == ADDRESS_WEIGHT;
+    assign weight_refused = weight_written == '0;
+
+`ifdef TPR_WB
+    assign cfg_weight = weight;
+    assign weight_reload = reload_request;
+`endif
+
+    always_ff @(posedge axi_clk) begin
+      if (!axil_rst_n && !core_rst_n) begin
+        weight <= {CLUSTERS{WEIGHT_W'(1)}};
+      end else if (weight_write && !weight_refused) begin
+        weight <= weight_written;
+      end
+    end
+
+    // The reload request is high for one axi_clk cycle, two clk cycles. A reset that restores the weights
+    // needs no reload, because it holds the core in reset, which clears every load.
+    always_ff @(posedge axi_clk) begin
+      if (!axil_rst_n) begin
+        reload_request <= 1'b0;
+        s_axil_bresp <= 2'b00;
+      end else begin
+        reload_request <= weight_write && !weight_refused;
+        if (write_commit) begin
+          s_axil_bresp <= weight_write && weight_refused ? 2'b10 : 2'b00;
+        end
+      end
     end
   end
 
@@ -197,9 +256,17 @@ module tpr_axil_regs
     endcase
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (ar_accept) begin
-      s_axil_rdata <= read_data;
+  if (WEIGHTED) begin : g_weight_read
+    always_ff @(posedge axi_clk) begin
+      if (ar_accept) begin
+        s_axil_rdata <= s_axil_araddr == ADDRESS_WEIGHT ? 32'(g_weight.weight) : read_data;
+      end
+    end
+  end else begin : g_read
+    always_ff @(posedge axi_clk) begin
+      if (ar_accept) begin
+        s_axil_rdata <= read_data;
+      end
     end
   end
 

@@ -1,5 +1,12 @@
 package tpr_pkg;
 
+  // the weighted-balancing revision is built with the define TPR_WB
+`ifdef TPR_WB
+  localparam bit WEIGHTED = 1'b1;
+`else
+  localparam bit WEIGHTED = 1'b0;
+`endif
+
   // sizes
   localparam int CLUSTERS = 8;
   localparam int CLUSTER_W = 3;
@@ -19,6 +26,8 @@ package tpr_pkg;
   localparam int TOKEN_W = 32;
   localparam int ORDER_DEPTH = 2048;
   localparam int MAX_SPLIT_LOG2 = 6;
+  localparam int WEIGHT_W = 4;
+  localparam int SCALED_COST_W = COST_W + WEIGHT_W;
 
   // domain types
   localparam logic [1:0] DOMAIN_TRI = 2'd0;
