@@ -17,16 +17,23 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $top_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $top_pitch -offset 1.0
+
+# M8 carries the east band's current from the VDD feeds 20 to 30 um away. Straps under 0.5 um
+# need only 0.04 um of spacing, against 1 um over 1 um wide, so narrow straps cover the most.
+add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 0.5
+
+# M9 keeps the strap centres of the feed points, 3.2 um apart, at the widest that the spacing allows
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch $top_pitch -offset 0.8
 
 # M6 to M8 goes through single-track M7 straps, VSS and VDD on the two block tracks
 # between a pair of the top's tracks, so that no supply metal touches the top's tracks.
+# A single-track strap has 12.5 ohm/um, so the pairs stand in every eighth gap (1.536 um)
+# to keep the M7 runs between M6 and M8 short over the macros.
 # The offset places the centre of the first strap, and the pitch keeps the track phase.
 set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set first_track [expr {int(ceil(($core_x - 0.016) / 0.192)) * 3 + 1}]
 set m7_offset [expr {0.016 + 0.064 * $first_track - $core_x}]
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {0.192 * 28}] -offset $m7_offset
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {0.192 * 8}] -offset $m7_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -35,9 +42,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# macros: their M4 supply pins are crossed by the M5 straps
+# macros: M5 straps across their M4 supply pins and M6 straps above, reached by the core's M7
+# Each macro draws 7 to 10 mA a rail, so its straps are about twice as dense as the core's.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.304 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.4
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
