@@ -19,8 +19,9 @@ SYNTH_SCRIPT := flow/synth.tcl
 FUNC_SDC ?= constraints/func.sdc
 
 # floorplan: the outline is sized once, from the logic area, its growth in the final drop and the utilization.
-# The logic area is the base's cell area after clock tree and hold repair on the trial netlist (run 03).
-LOGIC_AREA_UM2 ?= 10300
+# The logic area is the base's cell area after clock tree and hold repair (run 10's trial, SUB_LANES 2 and
+# the measured hold margins); run 03's 10,300 um2 had sized it until then.
+LOGIC_AREA_UM2 ?= 9792
 LOGIC_GROWTH ?= 1.08
 CORE_UTILIZATION ?= 54
 ASPECT_RATIO ?= 1.3

@@ -360,17 +360,20 @@ Floorplan
 The die is a rectangle 1.3 times taller than wide. Its area is fixed at RTL freeze so that the
 weighted-balancing revision, with its estimated 8% more logic, sits at 54% utilization, which puts the base
 near 50%. The macros take 6,929 um2 (8 x 280.9, 4 x 702.2 and 8 x 234.1 um2). The plan's 7,500 um2 of cells
-gave a core of about 146 x 190 um, but the base's cells took about 10,300 um2 after the clock tree and hold
-repair, with 10,455 scan flops and about 6,000 hold buffers, most of them on the SRAM inputs. The outline is
-therefore sized from the measured area:
+gave a core of about 146 x 190 um. The outline is sized from the base's measured cell area after the clock
+tree and hold repair, taps included. With ``SUB_LANES`` at 2 and the hold margins derived under Repair
+margins, that area is 9,792 um2 (run 10's trial placement, 10,333 scan flops and about 6,700 hold buffers):
 
 .. code-block:: text
 
-   core area = (10,300 x 1.08 + 6,929) / 0.54 = 33,432 um2
-   core      = 159.84 x 208.98 um = 33,403 um2 on the row and site grid
-   die       = 164.16 x 213.30 um, 1.30 times taller than wide
+   core area = (9,792 x 1.08 + 6,929) / 0.54 = 32,415 um2
+   core      = 157.248 x 205.740 um = 32,352 um2 on the row and site grid
+   die       = 161.568 x 210.060 um = 33,939 um2, 1.30 times taller than wide
 
-The base then sits at 50% after hold repair.
+The outline before this one was sized from 10,300 um2, measured in run 03 with four sub-patch lanes and a
+hold margin of 25 ps, and gave a die of 164.16 x 213.30 um. The measured area fell by 4.9%, more than the 2%
+that the outline rule allows, so the outline was derived once more before the pins were fixed for both
+revisions. The base then sits at 50% after hold repair.
 
 The plan estimated about 48,000 instances. The flow's synthesis of this revision (``make synth``, ``SUB_LANES``
 2) gives 56,146 standard cells of 7,138 um2 besides the 20 macros, and 10,333 of those cells are flops. The
