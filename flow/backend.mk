@@ -21,7 +21,11 @@ HOLD_CORNER ?= fast
 # and M3 moved 30% of their demand to M4 to M7 at no overflow and 2% less wire (run 10).
 ROUTING_ADJUSTMENTS ?= M2 0.55 M3 0.45 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 ROUTE_ITERATIONS ?= 64
-ROUTE_THREADS ?= 8
+# The router holds about 27 GB whatever its thread count, so it runs with nothing else beside it.
+ROUTE_THREADS ?= 12
+# The ECO's route segfaulted on eight threads after reading its guides (run 09) and passed that point on
+# four (run 10).
+ECO_ROUTE_THREADS ?= 4
 # detailed routing took just over three hours on eight threads of a slower host
 ROUTE_TIMEOUT ?= 21600
 
@@ -81,31 +85,31 @@ $(STAMPS)/eco_route.sha: private SETTINGS += $(ECO_ROUTE_SETTINGS)
 $(STAMPS)/finish.sha: private SETTINGS += $(FINISH_SETTINGS)
 
 $(STAMPS)/cts.sha: flow/cts.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_place.odb $(FUNC_SDC) FORCE
-	$(stamp)
+	$(call stamp,$(SETTINGS))
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call openroad_stage,cts,$(BUILD)/detail_place.odb)
 
 $(STAMPS)/repair.sha: flow/repair.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/cts.odb $(FUNC_SDC) FORCE
-	$(stamp)
+	$(call stamp,$(SETTINGS))
 $(BUILD)/repair.odb: $(STAMPS)/repair.sha
 	$(call openroad_stage,repair,$(BUILD)/cts.odb)
 
 # hold at the fast corner in a session of its own, where generated clocks are timed right
 $(STAMPS)/repair_hold.sha: flow/repair_hold.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/repair.odb $(FUNC_SDC) FORCE
-	$(stamp)
+	$(call stamp,$(SETTINGS))
 $(BUILD)/repair_hold.odb: private CORNERS = $(HOLD_CORNER)
 $(BUILD)/repair_hold.odb: $(STAMPS)/repair_hold.sha
 	$(call openroad_stage,repair_hold,$(BUILD)/repair.odb)
 
 $(STAMPS)/global_route.sha: flow/global_route.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/repair_hold.odb $(FUNC_SDC) FORCE
-	$(stamp)
+	$(call stamp,$(SETTINGS))
 $(BUILD)/global_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/global_route.odb: private CORNERS = $(SIGNOFF_CORNERS)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route.sha
 	$(call openroad_stage,global_route,$(BUILD)/repair_hold.odb)
 
 $(STAMPS)/detail_route.sha: flow/detail_route.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/global_route.odb FORCE
-	$(stamp)
+	$(call stamp,$(SETTINGS))
 $(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/detail_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
@@ -113,26 +117,26 @@ $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 
 # the last setup and hold misses, repaired on the routed database and routed again incrementally
 $(STAMPS)/eco.sha: flow/eco.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb $(FUNC_SDC) FORCE
-	$(stamp)
+	$(call stamp,$(SETTINGS))
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,eco,$(BUILD)/detail_route.odb)
 
 $(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb FORCE
-	$(stamp)
-$(BUILD)/eco_route.odb: private THREADS = $(ROUTE_THREADS)
+	$(call stamp,$(SETTINGS))
+$(BUILD)/eco_route.odb: private THREADS = $(ECO_ROUTE_THREADS)
 $(BUILD)/eco_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call openroad_stage,eco_route,$(BUILD)/eco.odb)
 
 # final database with its DEF, netlist, parasitics and constraints beside it
 $(STAMPS)/finish.sha: flow/finish.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_route.odb $(FUNC_SDC) FORCE
-	$(stamp)
+	$(call stamp,$(SETTINGS))
 $(FINAL).odb: private CORNERS = $(SIGNOFF_CORNERS)
 $(FINAL).odb: $(STAMPS)/finish.sha
 	$(call openroad_stage,finish,$(BUILD)/eco_route.odb)
 
 $(STAMPS)/gds.sha: flow/gds.py $(FINAL).odb FORCE
-	$(stamp)
+	$(call stamp,$(SETTINGS))
 $(FINAL).gds: $(STAMPS)/gds.sha
 	@mkdir -p $(LOGS)
 	@echo "== gds"
