@@ -464,10 +464,10 @@ masked out of eligibility, and its outstanding work still completes and leaves i
 make every weight zero is refused with SLVERR and the old value is kept. Like the other configuration
 registers, the weights are kept through a reset of either domain alone.
 
-In C6 the batch cost is multiplied by each cluster's weight in eight 16 x 4 radix-4 Booth multipliers. The
-loop keeps each cluster's unscaled load, which completions decrement exactly, beside a scaled load for the
-pick. The scaled load gains the scaled batch cost at a pick and loses the completion cost scaled by the weight
-in force. A weight write holds the pick for two cycles while every scaled load is reloaded as weight times
+In C6 the batch cost is multiplied by each cluster's weight in eight radix-4 Booth multipliers. The loop keeps
+each cluster's unscaled load, which completions decrement exactly, beside a scaled load for the pick. The
+scaled load gains the scaled batch cost at a pick and loses the completion cost scaled by the weight in
+force. A weight write holds the pick for two cycles while every scaled load is reloaded as weight times
 unscaled load. During that hold the batch waiting at the pick and every completion in flight are scaled again
 from their unscaled costs with the new weights, and completions that arrive during the reload are applied to
 both loads before the pick resumes, so no change of weight leaves a scaled load that does not return to zero.
@@ -475,3 +475,132 @@ The drop changes only what C6 feeds the loop, so its latency is that of the base
 revisions, which holds a full queue and credit window of the costliest batches at the largest weight.
 
 The revision is rebuilt from its own RTL in the base outline with every pin in place. Macros may move.
+
+Register
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 14 56
+
+   * - Offset
+     - Register
+     - Access
+     - Reset
+     - Bits
+   * - 0x060
+     - ``WEIGHT``
+     - RW
+     - 0x11111111
+     - ``4k+3:4k``: weight of cluster ``k``, 0 to 15; 0 disables the cluster
+
+``WSTRB`` selects the bytes written, and the refusal is decided on the merged value. A write whose merged
+value is zero gets SLVERR on ``BRESP`` and changes neither the weights nor the pick. Every other write and
+every read gets OKAY. ``LOAD[k]`` reads the unscaled load, and the load-underflow bits of ``ERROR`` come from
+the unscaled load. In the base revision ``WEIGHT`` reads zero and ignores writes, and every response is
+OKAY.
+
+Reload
+~~~~~~
+
+A weight write that commits at ``axi_clk`` edge ``e`` is in force from the next ``clk`` cycle, like any
+configuration write. No pick is made at ``clk`` edges ``e+1`` and ``e+2``, and the pick resumes at ``e+3``
+with the new weights. Every accepted write holds the pick, whether or not it changes a weight. A refused write
+does not.
+
+In the first cycle of the hold the multipliers scale the cost of the batch held in C6 again. A batch that
+arrives in that cycle, or that waits in the skid buffer, is scaled with the new weights when it moves up. In
+the second cycle the multipliers take each cluster's unscaled load as it leaves that cycle, with that
+cycle's completion already subtracted, and the product replaces the scaled load. C6 keeps its batch in that
+cycle, because the multipliers are busy. Completions are scaled on their way from the pin register into C6
+by the weight then in force, so every completion applied after the reload carries the new weight.
+
+A reset that restores the weights acts only while the core is in reset as well, which clears every load, so
+it needs no reload.
+
+The scaled load wraps at 22 bits like the unscaled one. It holds 28 batches of the largest cost (two patches
+of 4,900) at weight 15. A cluster that holds more uncompleted cost than 4,194,303 divided by its weight wraps
+its scaled load, and the pick then sees it as lightly loaded until it drains.
+
+Structure
+~~~~~~~~~
+
+The revision is selected by the define ``TPR_WB``, which design_wb.json sets for the RTL and the testbench.
+The package turns it into the constant ``WEIGHTED``, and every difference in logic stands in a generate block
+on that constant, in ``tpr_arbiter`` and ``tpr_axil_regs``. Only the ports that carry the weights and the
+reload request between those two units stand under the define itself, with the assignments in each unit that
+connect them. A port added to the base revision's units reorders its synthesized netlist, while a generate
+block that is not built leaves it unchanged. No unit is duplicated. The base revision's netlist from
+``make synth`` is byte-identical to that of the RTL before the revision was added.
+
+Each cluster adds, in C6 and the loop:
+
+* a Booth multiplier (``tpr_booth_multiplier``, 22 x 4) on the batch cost, whose multiplicand is 22 bits
+  wide, not 16, because it also forms the reload product;
+* a Booth multiplier (16 x 4) on the completion cost between the pin register and C6;
+* registers for the scaled load (22 bits), the scaled cost of the batch in C6 (20 bits) and the scaled
+  completion (20 bits);
+* both outcomes of the pick for the scaled load, and the unscaled outcome ``load + cost - done``, which the
+  base takes from its sum.
+
+The sum register holds the scaled load plus the scaled cost, so the compare and tie rule of the base are
+unchanged. The control adds a two-cycle hold sequence, one clock gate for the scaled cost, and in AXI4-Lite
+the 32-bit write path, the register, the refusal and a registered ``BRESP``.
+
+Added logic
+~~~~~~~~~~~
+
+The figures come from the flow's synthesis script (``flow/synth.tcl``, ``SUB_LANES`` 2) on each revision,
+with ``TPR_WB`` defined for ``tpr_wb``, and from OpenSTA on the unplaced netlists with the functional
+constraints at SS and no wire delay. The timing figures are estimates, and no placement of ``tpr_wb`` has been
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ``tpr_wb``
+     - Difference
+   * - standard cells
+     - 56,146
+     - 73,146
+     - +17,000 (+30.3%)
+   * - standard-cell area (um2)
+     - 7,137.8
+     - 9,029.4
+     - +1,891.6 (+26.5%)
+   * - flops
+     - 10,333
+     - 10,883
+     - +550
+   * - arbiter alone, same script (um2)
+     - 1,595.6
+     - 3,425.7
+     - +1,830.1
+   * - worst setup slack on ``clk`` (ps)
+     - +330.9
+     - +258.7
+     - -72.2
+   * - pick loop, ``sum_q`` to ``sum_q`` (ps)
+     - 667.4
+     - 845.7
+     - +178.3
+
+Synthesis of the arbiter alone with parts removed splits its growth into about 840 um2 for the batch
+multipliers (265 of them for the 22-bit multiplicand), 335 for the completion multipliers, 72 for the
+selection of the scaled cost, and about 580 for the scaled loads, their registers and adders. About 60 um2
+are added outside the arbiter.
+
+The added logic is 26.5% of the base's, against the 8% on which the outline was sized. The flow maps for the
+shortest delay, which sizes the multipliers on the C6 paths well above their size alone (a 16 x 4 multiplier
+synthesized alone is 299 cells, 25.6 um2). With the base's 10,300 um2 after clock tree and hold repair and
+the added 1,892 um2, ``tpr_wb`` would sit near 57% in the frozen outline rather than 54%. That estimate
+leaves out any growth in hold buffers and scan cells.
+
+The longest path of ``tpr_wb`` is the reload path, from the unscaled load through the subtraction of the
+completion, the batch multiplier and the sum adder (875 ps). Because the mapping sizes every path only as
+far as the longest one, the pick loop comes out at 846 ps against the base's 667 ps. Two changes would
+shorten it: a reload that multiplies the registered unscaled load and writes only the scaled load, and the
+batch multiplier's accumulate input taking the scaled load, so that one carry-propagate adder forms the sum.
+Neither is built.
