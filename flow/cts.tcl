@@ -47,10 +47,11 @@ set_wire_parasitics
 estimate_parasitics -placement
 
 # macro clock pins on leaf buffers of their own
-# Each macro clock pin gets a buffer beside the leaf buffers of the free register tree, driven from the
-# same net as the nearest of them, so that the macro is clocked with its registers. The pins load
-# 25 fF each, so every pin has its own buffer of the root's size. A free leaf traces back to the clock
-# port through cells of one input alone, so no macro hangs behind a clock gate.
+# Each macro clock pin gets a leaf buffer of the root's size placed by the pin, so that the 25 fF pin
+# and its wire stay off the branch. The buffer hangs on the branch of the free register tree whose
+# driver is nearest the pin, which keeps the branch short and clocks the macro with its registers.
+# A free branch traces back to the clock port through cells of one input alone, so no macro hangs
+# behind a clock gate.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -70,6 +71,20 @@ proc input_net {inst} {
   return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
 }
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc drives_clock {inst} {
+  set net [output_net $inst]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
 proc on_free_clock {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -82,6 +97,41 @@ proc on_free_clock {net} {
     set net [input_net [$driver getInst]]
   }
   return 0
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+proc nearest {insts x y} {
+  set best NULL
+  set best_distance 0
+  foreach inst $insts {
+    set inst_distance [distance $inst $x $y]
+    if {$best eq "NULL" || $inst_distance < $best_distance} {
+      set best $inst
+      set best_distance $inst_distance
+    }
+  }
+  return $best
+}
+
+proc add_clock_buffer {master name input_net x y} {
+  set block [design_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block clknet_[string map {clkbuf_ {}} $name]]
+  $output_net setSigType CLOCK
+  foreach buffer_pin [$buffer getITerms] {
+    if {[$buffer_pin isInputSignal]} {
+      $buffer_pin connect $input_net
+    } elseif {[$buffer_pin isOutputSignal]} {
+      $buffer_pin connect $output_net
+    }
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output_net
 }
 
 set leaf_buffers {}
@@ -98,39 +148,55 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {[dict size $macro_clock_pins] > 0 && [llength $leaf_buffers] == 0} {
   fail "no leaf buffer of the free register tree found"
 }
+set branch_drivers {}
+foreach buffer $leaf_buffers {
+  set branch [input_net $buffer]
+  if {$branch eq "NULL"} {
+    continue
+  }
+  set driver [driver_of $branch]
+  if {$driver ne "NULL" && [lsearch -exact $branch_drivers [$driver getInst]] < 0} {
+    lappend branch_drivers [$driver getInst]
+  }
+}
 
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set index 0
 dict for {inst iterms} $macro_clock_pins {
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
-    set nearest NULL
-    set nearest_distance 0
-    foreach buffer $leaf_buffers {
-      lassign [$buffer getLocation] buffer_x buffer_y
-      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-      if {$nearest eq "NULL" || $distance < $nearest_distance} {
-        set nearest $buffer
-        set nearest_distance $distance
-      }
-    }
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    foreach buffer_pin [$buffer getITerms] {
-      if {[$buffer_pin isInputSignal]} {
-        $buffer_pin connect [input_net $nearest]
-      } elseif {[$buffer_pin isOutputSignal]} {
-        $buffer_pin connect $net
-      }
-    }
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s/%s on clkbuf_macro_%d beside %s, %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
-      $index [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+    set driver [nearest $branch_drivers $x $y]
+    $iterm connect [add_clock_buffer $macro_buffer clkbuf_macro_$index [output_net $driver] $x $y]
+    puts [format "cts: %s/%s on clkbuf_macro_%d, fed from %s %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
+      $index [$driver getName] [ord::dbu_to_microns [distance $driver $x $y]]]
     incr index
   }
+}
+
+# registers left on a branch
+# The tree builder hangs a register that lies apart from the others straight on a branch net, where
+# the branch's long wire sets its slew. Each gets a leaf buffer of its own placed by it.
+set sink_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set index 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set on_branch 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [drives_clock [$load getInst]]} {
+      set on_branch 1
+    }
+  }
+  if {!$on_branch} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  $iterm connect [add_clock_buffer $sink_buffer clkbuf_sink_$index $net $x $y]
+  puts "cts: [get_full_name $pin] moved from branch [$net getName] to clkbuf_sink_$index"
+  incr index
 }
 
 global_connect
@@ -255,6 +321,191 @@ dict for {gate arrivals} $branches {
 }
 puts "cts: $inserted balance buffers inserted, $moved gate clock pins moved up"
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+estimate_parasitics -placement
+
+# port registers balanced as a group
+# Port budgets count from the mean arrival of all registers, and every register on a port path, scan
+# chain ends included, must lie within 5% of the period of it at every corner. The gated branches at
+# the cluster ports came 60 ps late and the intake's free registers 50 ps early, so each leaf net is
+# judged by the port registers on it at the slow corner. A late leaf gets a stronger clock gate, one
+# size a round, and then a stronger leaf buffer. An early leaf gets a buffer ahead of its port
+# registers. Taking port registers past their leaf buffer, or the buffer below a gate out, left the
+# net above them at 120 to 360 ps of slew, so neither is done.
+proc stronger_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^ICGx([123])_ASAP7_75t_(\w+)$} $name -> size flavour]} {
+    return [[ord::get_db] findMaster ICGx[expr {$size + 1}]_ASAP7_75t_$flavour]
+  }
+  if {[regexp {^BUFx([0-9]+)} $name -> size]} {
+    foreach candidate $::env(CTS_DRIVE_BUFFERS) {
+      if {[regexp {^BUFx([0-9]+)} $candidate -> candidate_size] && $candidate_size > $size} {
+        return [[ord::get_db] findMaster $candidate]
+      }
+    }
+  }
+  return NULL
+}
+
+proc is_tree_sink {pin} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  return [expr {![string match fake* $master] && ![string match ICG* $master]}]
+}
+
+set port_clock_pins {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] eq "scan_en"} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      if {[is_tree_sink $clock_pin]} {
+        dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      if {[is_tree_sink $clock_pin]} {
+        dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+}
+if {[dict size $port_clock_pins] == 0} {
+  fail "no register found on a port path"
+}
+puts "cts: [dict size $port_clock_pins] port registers"
+
+proc clock_means {} {
+  set sums {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [is_tree_sink $pin]} {
+      dict lappend sums [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+    }
+  }
+  return [dict map {clock arrivals} $sums {mean $arrivals}]
+}
+
+proc port_offsets {port_clock_pins} {
+  set means [clock_means]
+  set offsets {}
+  dict for {name pin} $port_clock_pins {
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict set offsets $name [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+  }
+  return $offsets
+}
+
+set port_tolerance $::env(CTS_PORT_TOLERANCE)
+set delayed 0
+set strengthened 0
+for {set round 0} {$round < 4} {incr round} {
+  set offsets [port_offsets $port_clock_pins]
+  set leaves {}
+  dict for {name offset} $offsets {
+    set iterm [sta::sta_to_db_pin [dict get $port_clock_pins $name]]
+    dict lappend leaves [$iterm getNet] [list $iterm $offset]
+  }
+  set changed 0
+  set gates_done {}
+  dict for {net members} $leaves {
+    set offset [mean [lmap member $members {lindex $member 1}]]
+    set iterms [lmap member $members {lindex $member 0}]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf_buffer [$driver getInst]
+    if {$offset < -$port_tolerance} {
+      set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+      set delayed_net [add_clock_buffer $sink_buffer clkbuf_port_$delayed $net [mean $xs] [mean $ys]]
+      foreach iterm $iterms {
+        $iterm connect $delayed_net
+      }
+      incr delayed
+      incr changed
+    } elseif {$offset > $port_tolerance} {
+      set gate [gate_of $net]
+      if {$gate ne "" && [dict exists $gates_done $gate]} {
+        continue
+      }
+      if {$gate ne "" && [stronger_master $gate] ne "NULL"} {
+        $gate swapMaster [stronger_master $gate]
+        dict set gates_done $gate 1
+        incr strengthened
+      } elseif {[stronger_master $leaf_buffer] ne "NULL"} {
+        $leaf_buffer swapMaster [stronger_master $leaf_buffer]
+        incr strengthened
+      } else {
+        continue
+      }
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+set offsets [dict values [port_offsets $port_clock_pins]]
+puts [format "cts: port registers from %+.1f to %+.1f ps of the mean arrival at the slow corner" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+puts "cts: $delayed port buffers inserted, $strengthened drivers strengthened"
+
+# clock slew
+# Every clock pin must see at most 60 ps at the typical corner once routed, and routed leaf nets read
+# up to half as much again as this placement estimate. Each clock net is therefore held to
+# CTS_MAX_SLEW at the slow corner, by a stronger driver where it is over.
+proc clock_slews {} {
+  set slews {}
+  foreach net [[design_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "input"} {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    dict set slews $net $worst
+  }
+  return $slews
+}
+
+set max_slew $::env(CTS_MAX_SLEW)
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  dict for {net slew} [clock_slews] {
+    set driver [[driver_of $net] getInst]
+    if {$slew > $max_slew && [stronger_master $driver] ne "NULL"} {
+      $driver swapMaster [stronger_master $driver]
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set slews [clock_slews]
+set over 0
+dict for {net slew} $slews {
+  if {$slew > $max_slew} {
+    puts [format "cts: clock net %s at %.1f ps, above %s ps with the strongest driver" [$net getName] $slew $max_slew]
+    incr over
+  }
+}
+puts [format "cts: worst clock slew %.1f ps at the slow corner, %d of %d clock nets above %s ps" \
+  [tcl::mathfunc::max {*}[dict values $slews]] $over [dict size $slews] $max_slew]
 
 detailed_placement
 check_placement -verbose
