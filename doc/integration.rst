@@ -193,11 +193,11 @@ minimum-width wire, so the channel is 0.096 um wide. ``check_abstract`` holds th
 Power
 -----
 
-The power pins ``VDD`` and ``VSS`` are the block's M9 straps. The M9 straps run north-south, 1.6 um wide on a
-10.8 um pitch, with ``VDD`` centred at x = 6.36 um and ``VSS`` at x = 3.16 um plus multiples of the pitch. The
+The power pins ``VDD`` and ``VSS`` are the block's M9 straps. The M9 straps run north-south, 2.0 um wide on a
+10.8 um pitch, with ``VDD`` centred at x = 6.16 um and ``VSS`` at x = 2.96 um plus multiples of the pitch. The
 chip's bump array over the block is not fixed, so the block's static drop is computed with each rail fed at
-twelve points on its own M9 straps, 54 um apart in both directions, and the ``VSS`` points half a pitch east of
-the ``VDD`` points:
+twelve points on its own M9 straps, 54 um apart in both directions, and the ``VSS`` points about half a pitch
+west of the ``VDD`` points:
 
 .. list-table::
    :header-rows: 1
@@ -206,11 +206,17 @@ the ``VDD`` points:
      - x (um)
      - y (um)
    * - ``VDD``
-     - 6.36, 60.36, 114.36
+     - 49.36, 103.36, 157.36
      - 27, 81, 135, 189
    * - ``VSS``
-     - 35.56, 89.56, 143.56
+     - 24.56, 78.56, 132.56
      - 27, 81, 135, 189
+
+The array is placed so that each rail has a column over the east band, where 16 of the 20 macros draw most
+of the block's current. Up to run 08 the ``VDD`` columns stood at x = 6.36, 60.36 and 114.36 um, 30 um west of
+the dispatch queues, and 65% of the worst ``VDD`` drop accrued on M8 between the last column and the queues.
+On run 08's placement with the run 10 grid, the shifted array took the estimated worst drop from 4.46% to
+3.26% on ``VDD`` and from 2.93% to 3.00% on ``VSS``.
 
 Points rather than whole straps are fed because feeding a strap along its length hides the strap's own drop.
 Drops at successive levels add, and the block is the only level below the bumps, so the whole static drop
