@@ -250,8 +250,14 @@ so common-path pessimism is removed on every path between them, every such path 
 no crossing needs a synchronizer. A path from ``clk`` to ``axi_clk`` is timed over one ``clk`` period, which
 is the worst alignment.
 
-The tree is built with clock wire RC set to M5. The SRAM clock pins are hung on the register tree after it is
-built so that the macros are not clocked early.
+The tree is built for ``clk`` with clock wire RC set to M5 and the SRAM clock pins taken off. Each SRAM clock
+pin is then driven by a leaf buffer of its own, placed at the pin and fed from the free-register branch whose
+driver is nearest, so the macro is clocked with its registers and never behind a clock gate. A register that
+the tree builder leaves on a branch net gets a leaf buffer of its own. The registers on port paths, scan chain
+ends included, are balanced as a group within 30 ps of the mean arrival of all registers at SS: late leaves
+get stronger clock gates and leaf buffers, and early leaves get a buffer ahead of their port registers. Every
+clock net is held to 45 ps of slew at SS on placement parasitics, which leaves room for the routed wires
+against the 60 ps allowed at TT.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -450,8 +456,13 @@ routing obstruction over the whole block, and the abstract leaves them free. The
 tall east edge therefore loses a third of its best vertical layer, and that is where congestion and setup
 meet.
 
-The grid is M1 and M2 rails, M5 and M6 straps, via stacks through M7 only on block-owned tracks, and M8 and M9
-straps. The power pins are on M9. Macro power pins on M4 are crossed by M5 straps. Static drop is held within
+The grid is M1 and M2 rails, M5 and M6 straps, M7 straps only on block-owned tracks, and M8 and M9 straps.
+The power pins are on M9. Every macro has its own grid of M5 straps at 2.304 um across its M4 supply pins
+and M6 straps at 2.7 um above them, reached by the core's M7. Single-track M7 pairs stand in every eighth
+gap between the top's tracks (1.536 um). M8 is 0.48 um straps at a 1.04 um pitch, the densest cover that
+the narrow-strap spacing allows, because M8 carries the current from the feed columns across the east band.
+M9 is 2.0 um straps on a 10.8 um pitch. On run 08's grid, 65% of the worst ``VDD`` drop accrued on M8 and
+13% on its single-track M7 straps every 28th gap. Static drop is held within
 3% of 0.63 V per rail at SS, with 1.5 mW per 128x64, 2 mW per 256x64 and 1.2 mW per 64x64 macro added. The
 block is the only level, so the whole 3% is its own.
 
