@@ -34,7 +34,7 @@ runs of the top-level testbench (``+test=NAME``).
        cluster with load for good after a weight change, and a zero weight made a cluster the cheapest.
      - Unscaled load kept beside the scaled one, reload on a weight write, zero weight masks eligibility,
        an all-zero write gets SLVERR, 22-bit loads.
-     - ``weight`` on ``tpr_wb`` (15 to 1 and 1 to 15 with work outstanding, zero weight), ``axi`` (SLVERR);
+     - ``credit`` on ``tpr_wb`` (15 to 1 and 1 to 15 with work outstanding, zero weight), ``axi`` (SLVERR);
        the reload model
    * - DR-3
      - serious
@@ -112,7 +112,7 @@ runs of the top-level testbench (``+test=NAME``).
        a scaled load that never returns to zero.
      - During the reload hold, the waiting batch and completions in flight are scaled again with the new
        weights.
-     - ``weight`` on ``tpr_wb`` (a batch waiting at the pick through the write); the reload model
+     - ``credit`` on ``tpr_wb`` (a batch waiting at the pick through the write); the reload model
    * - WB-1
      - serious
      - A completion returned at the commit edge of a ``WEIGHT`` write leaves the unscaled load at the second
@@ -120,13 +120,13 @@ runs of the top-level testbench (``+test=NAME``).
        completion's cost times the new weight on the scaled load for good.
      - The second held edge loads the product less that edge's completion at the new weight, so completions
        during the reload reach both loads.
-     - ``weight`` (completions from 3 edges before the commit to 2 after); reload model (``RELOAD_AFTER_DONE``)
+     - ``credit`` (completions from 3 edges before the commit to 2 after); reload model (``RELOAD_AFTER_DONE``)
    * - WB-2
      - serious
      - A batch loaded into C6 at the commit edge is scaled with the old weights. From weight 1 to 2 its
        cluster's scaled load falls below zero when the batch completes.
      - The batch at the pick is scaled again at both held edges, whenever it arrived.
-     - ``weight`` (intake at every edge from 9 before the commit to 1 after); reload model
+     - ``credit`` (intake at every edge from 9 before the commit to 1 after); reload model
        (``RESCALE_WAITING``)
    * - WB-3
      - moderate
@@ -142,7 +142,7 @@ runs of the top-level testbench (``+test=NAME``).
        response, that ``LOAD[k]`` reads the unscaled load, or which edges the reload holds.
      - Open. The testbench takes the specification's Weighted balancing section: 32 bits, SLVERR, unscaled
        ``LOAD``, and a write in force from edge ``w + 1`` holding the picks at ``w + 1`` and ``w + 2``.
-     - ``axi``, ``weight``; hold placement checked only to within 8 edges
+     - ``axi``, ``credit``; hold placement checked only to within 8 edges
    * - WB-5
      - moderate
      - At weight 15 the 22-bit scaled load holds 28 batches of the largest cost (9,800 x 15), where the

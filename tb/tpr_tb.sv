@@ -2401,6 +2401,9 @@ module tpr_tb;
     return_timing(6, 7, 300, 100, 0, 0, 1, 0, 1);
     return_timing(4, 5, 200, 200, 0, 0, 0, 0, 0);
     check_registers();
+`ifdef TPR_WB
+    weight_changes();
+`endif
   endtask
 
   // clusters first and second run out of credit with one batch each outstanding (patch costs first_cost and
@@ -3053,21 +3056,13 @@ module tpr_tb;
       "guard": test_guard();
       "random": test_random();
       "reuse": test_reuse();
-      "weight": test_weight();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   initial begin
-    int from;
     wait (started);
-    from = 0;
-    for (int i = 0; i <= test_name.len(); i++) begin
-      if (i == test_name.len() || test_name[i] == "+") begin
-        run_test(test_name.substr(from, i - 1));
-        from = i + 1;
-      end
-    end
+    run_test(test_name);
     step(4);
     finish_run();
   end

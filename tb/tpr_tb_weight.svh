@@ -491,7 +491,8 @@
     write_weights(WEIGHT_RESET);
   endtask
 
-  task automatic test_weight();
+  // the weight-change cases, from a power-up of their own
+  task automatic weight_changes();
     power_up();
     set_returns(1, 0, 2);
     weight_register();
