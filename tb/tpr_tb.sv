@@ -1699,6 +1699,11 @@ module tpr_tb;
     return make_lane(2'd1, 2'd0, factors);
   endfunction
 
+  // a fractional-even quad with every factor infinite, cost 4,900
+  function automatic lane_t costliest_lane();
+    return make_lane(2'd1, 2'd3, {6{16'h7C00}});
+  endfunction
+
   function automatic void push_transfer(lane_t lane0, lane_t lane1, logic [1:0] valid, int gap = 0,
                                         bit latency = 1'b0);
     transfer_t t;
@@ -1974,6 +1979,18 @@ module tpr_tb;
       end
       drain();
     end
+    check_registers();
+
+    // unsplit pairs of the costliest patches, 9,800 a batch, held on the loads
+    write_threshold(16'hFFFF);
+    hold_done(8'hFF);
+    for (int i = 0; i < 12; i++) push_pair(costliest_lane(), costliest_lane());
+    wait_delivered(400);
+    step(8);
+    check_registers(1'b0);
+    release_done(8'hFF);
+    hold_done(8'h00);
+    drain();
     check_registers();
 
     // the first transfer after the write commits uses the new threshold

@@ -253,6 +253,35 @@
     write_weights(WEIGHT_RESET);
   endtask
 
+  // the costliest batches at the largest weight: 24 on one cluster with completions held come to a scaled load
+  // of 3,528,000 within the 22 bits, and exact picks then run against it
+  task automatic weight_costliest();
+    write_weights(all_weights(15));
+    write_threshold(16'hFFFF);
+    hold_done(8'hFF);
+    axi_write(REG_CLUSTER_ENABLE, 32'h20);
+    for (int i = 0; i < 24; i++) push_pair(costliest_lane(), costliest_lane());
+    wait_delivered(1000);
+    step(8);
+    axi_expect(REG_LOAD + 12'd20, 32'd235200);
+    axi_write(REG_CLUSTER_ENABLE, 32'hFF);
+    require_exact_picks = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      if (i % 2 == 0) push_pair(costliest_lane(), costliest_lane());
+      else push_single(lane_of_cost(100 + random_below(4000)));
+      wait_delivered(200);
+      step(4);
+    end
+    require_exact_picks = 1'b0;
+    check_registers(1'b0);
+    release_done(8'hFF);
+    hold_done(8'h00);
+    drain();
+    check_registers();
+    axi_expect(REG_ERROR, 32'h0);
+    weight_probe("after the costliest batches at weight 15");
+  endtask
+
   // a cluster at weight 0 with the least load takes no batch, and its outstanding work drains
   task automatic weight_zero();
     int first;
@@ -504,8 +533,10 @@
       weight_change_arrival(1, 15, offset);
       weight_change_arrival(15, 1, offset);
     end
+    write_weights(WEIGHT_RESET);
     write_threshold(16'h200);
     weight_probe("after the arrival sweep");
+    weight_costliest();
     weight_zero();
     weight_hold_length();
     write_weights(WEIGHT_RESET);
