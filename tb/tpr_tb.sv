@@ -2846,6 +2846,33 @@ module tpr_tb;
     axi_expect(REG_ERROR, 32'h0000_0004);
     axi_write(REG_ERROR, 32'h4);
     hold_done(8'h00);
+
+    // a stray completion larger than any load, subtracted one edge before, at and one edge after the pick of a
+    // batch to that cluster. Before the pick it leaves the batch's cost; at or after it the load saturates at zero.
+    hold_done(8'h04);
+    for (int offset = -1; offset <= 1; offset++) begin
+      int start;
+      int first;
+      first = batches.size();
+      sender_hold = 1'b1;
+      push_single(unsplit_lane());
+      start = cycle + 4;
+      while (cycle < start) step();
+      sender_hold = 1'b0;
+      while (cycle < start + INTAKE_TO_PICK - 2 + offset) step();
+      inject_done[2] = 16'hFFFF;
+      wait_delivered(100);
+      if (batches[first].intake != start + 2) fail($sformatf("bench: batch taken at edge %0d, planned %0d",
+                                                             batches[first].intake, start + 2));
+      step(6);
+      axi_expect(REG_LOAD + 12'd8, offset < 0 ? 32'(batches[first].cost) : 32'd0);
+      axi_expect(REG_ERROR, 32'h0000_0004);
+      release_done(8'h04);
+      axi_expect(REG_LOAD + 12'd8, 32'd0);
+      axi_write(REG_ERROR, 32'h4);
+      axi_expect(REG_ERROR, 32'h0);
+    end
+    hold_done(8'h00);
     axi_write(REG_CLUSTER_ENABLE, 32'hFF);
 
     error_timing();
