@@ -2,8 +2,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# revision: tpr (base) or tpr_wb (weighted balancing); the cell is tpr in both
 DESIGN := tpr
-BUILD ?= build/$(DESIGN)
+REVISION ?= tpr
+BUILD ?= build/$(REVISION)
+SYNTH_DEFINES ?= $(if $(filter tpr_wb,$(REVISION)),TPR_WB)
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
@@ -90,12 +93,12 @@ define openroad_stage
 endef
 
 $(STAMPS)/synth.sha: $(RTL_FILES) $(wildcard $(SYNTH_SCRIPT)) FORCE
-	$(call stamp,$(RTL_FILES))
+	$(call stamp,$(RTL_FILES) $(SYNTH_DEFINES))
 $(BUILD)/synth/$(DESIGN).synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(@D)
 	@echo "== synth"
 	@start=$$(date +%s); \
-	RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(@D) TMPDIR=/tmp timeout $(STAGE_TIMEOUT) $(YOSYS) -c $(SYNTH_SCRIPT) > $(LOGS)/synth.log; \
+	RTL_FILES="$(RTL_FILES)" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_DIR=$(@D) TMPDIR=/tmp timeout $(STAGE_TIMEOUT) $(YOSYS) -c $(SYNTH_SCRIPT) > $(LOGS)/synth.log; \
 	status=$$?; echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; exit $$status
 
 $(STAMPS)/floorplan.sha: flow/floorplan.tcl flow/setup.tcl $(NETLIST) $(FUNC_SDC) FORCE
@@ -172,7 +175,7 @@ include scripts/own_checks.mk
 
 # sign-off
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/tpr.toml
+SIGNOFF_CONFIG ?= signoff/$(REVISION).toml
 SIGNOFF_THREADS ?= 4
 CI_MUTANTS ?= mutants,coverage
 

@@ -46,6 +46,7 @@ foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* DFFL* DFFASR
 # elaboration
 set slang_args [list --top $top --threads 4 --ignore-assertions --no-implicit-memories]
 if {[setting SUB_LANES ""] ne ""} { lappend slang_args -G SUB_LANES=$::env(SUB_LANES) }
+foreach define [setting SYNTH_DEFINES ""] { lappend slang_args -D $define }
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $top
 
