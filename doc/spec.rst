@@ -519,19 +519,22 @@ configuration write. No pick is made at ``clk`` edges ``e+1`` and ``e+2``, and t
 with the new weights. Every accepted write holds the pick, whether or not it changes a weight. A refused write
 does not.
 
-In the first cycle of the hold the multipliers scale the cost of the batch held in C6 again. A batch that
-arrives in that cycle, or that waits in the skid buffer, is scaled with the new weights when it moves up. In
-the second cycle the multipliers take each cluster's unscaled load as it leaves that cycle, with that
-cycle's completion already subtracted, and the product replaces the scaled load. C6 keeps its batch in that
-cycle, because the multipliers are busy. Completions are scaled on their way from the pin register into C6
-by the weight then in force, so every completion applied after the reload carries the new weight.
+In the first cycle of the hold each cluster's multiplier takes the unscaled load as it leaves that cycle,
+with that cycle's completion already subtracted, and the product with the new weight replaces the scaled
+load. In the second cycle the multipliers form the sums again from the unscaled cost of the batch that C6
+will hold and the new weights. The multipliers scale that unscaled cost again in every cycle, so the batch
+waiting at the pick, and any batch in the skid buffer, are charged at the weight in force when they are
+picked. Completions are scaled on their way from the pin register into C6 by the weight then in force, so
+every completion applied after the reload carries the new weight. C6 keeps accepting batches during the
+hold.
 
 A reset that restores the weights acts only while the core is in reset as well, which clears every load, so
 it needs no reload.
 
 The scaled load wraps at 22 bits like the unscaled one. It holds 28 batches of the largest cost (two patches
 of 4,900) at weight 15. A cluster that holds more uncompleted cost than 4,194,303 divided by its weight wraps
-its scaled load, and the pick then sees it as lightly loaded until it drains.
+its scaled load, and the pick then sees it as lightly loaded until it drains. An assertion in the arbiter
+fails when that happens.
 
 Structure
 ~~~~~~~~~
@@ -546,17 +549,18 @@ block that is not built leaves it unchanged. No unit is duplicated. The base rev
 
 Each cluster adds, in C6 and the loop:
 
-* a Booth multiplier (``tpr_booth_multiplier``, 22 x 4) on the batch cost, whose multiplicand is 22 bits
-  wide, not 16, because it also forms the reload product;
+* a Booth multiplier (``tpr_booth_multiplier``, 22 x 4 with a 22-bit accumulate input) that forms the next
+  sum, the weight times the cost of the batch that C6 will hold plus the next scaled load, in one adder;
 * a Booth multiplier (16 x 4) on the completion cost between the pin register and C6;
-* registers for the scaled load (22 bits), the scaled cost of the batch in C6 (20 bits) and the scaled
-  completion (20 bits);
+* registers for the scaled load (22 bits) and the scaled completion (20 bits);
 * both outcomes of the pick for the scaled load, and the unscaled outcome ``load + cost - done``, which the
   base takes from its sum.
 
-The sum register holds the scaled load plus the scaled cost, so the compare and tie rule of the base are
-unchanged. The control adds a two-cycle hold sequence, one clock gate for the scaled cost, and in AXI4-Lite
-the 32-bit write path, the register, the refusal and a registered ``BRESP``.
+The scaled load enters the multiplier's carry-save tree at its last row, so the pick loop gains one full-adder
+level over the base and keeps its one adder. The multiplicand is 22 bits wide, not 16, because the same
+multiplier forms the reload product. The sum register holds the scaled load plus the scaled cost, so the
+compare and tie rule of the base are unchanged. The control adds the two-cycle hold sequence, and in
+AXI4-Lite the 32-bit write path, the register, the refusal and a registered ``BRESP``.
 
 Added logic
 ~~~~~~~~~~~
@@ -575,43 +579,41 @@ run.
      - Difference
    * - standard cells
      - 56,146
-     - 73,146
-     - +17,000 (+30.3%)
+     - 72,033
+     - +15,887 (+28.3%)
    * - standard-cell area (um2)
      - 7,137.8
-     - 9,029.4
-     - +1,891.6 (+26.5%)
+     - 8,842.8
+     - +1,705.0 (+23.9%)
    * - flops
      - 10,333
-     - 10,883
-     - +550
+     - 10,723
+     - +390
    * - arbiter alone, same script (um2)
      - 1,595.6
-     - 3,425.7
-     - +1,830.1
+     - 3,331.6
+     - +1,736.0
    * - worst setup slack on ``clk`` (ps)
      - +330.9
-     - +258.7
-     - -72.2
+     - +344.1
+     - +13.2
    * - pick loop, ``sum_q`` to ``sum_q`` (ps)
      - 667.4
-     - 845.7
-     - +178.3
+     - 746.8
+     - +79.4
+   * - batch from the splitter to ``sum_q`` (ps)
+     - 421.6
+     - 580.7
+     - +159.1
 
-Synthesis of the arbiter alone with parts removed splits its growth into about 840 um2 for the batch
-multipliers (265 of them for the 22-bit multiplicand), 335 for the completion multipliers, 72 for the
-selection of the scaled cost, and about 580 for the scaled loads, their registers and adders. About 60 um2
-are added outside the arbiter.
+The worst path of both revisions is in the intake, and the arbiter's worst in ``tpr_wb`` is 763 ps. Synthesis
+of the arbiter alone with parts replaced puts about 870 um2 in the sum multipliers (against a plain adder for
+the sum), about 490 in the completion multipliers, and about 860 in the scaled loads, their registers, the
+unscaled pick adder and the reload selection. These shares move by some tens of um2 between such runs,
+because the mapping sizes every path against the longest one.
 
-The added logic is 26.5% of the base's, against the 8% on which the outline was sized. The flow maps for the
+The added logic is 23.9% of the base's, against the 8% on which the outline was sized. The flow maps for the
 shortest delay, which sizes the multipliers on the C6 paths well above their size alone (a 16 x 4 multiplier
-synthesized alone is 299 cells, 25.6 um2). With the base's 10,300 um2 after clock tree and hold repair and
-the added 1,892 um2, ``tpr_wb`` would sit near 57% in the frozen outline rather than 54%. That estimate
+synthesized alone is 299 cells, 25.6 um2). With the base's 9,792 um2 after clock tree and hold repair and
+the added 1,705 um2, ``tpr_wb`` would sit near 57% of the 32,352 um2 core rather than 54%. That estimate
 leaves out any growth in hold buffers and scan cells.
-
-The longest path of ``tpr_wb`` is the reload path, from the unscaled load through the subtraction of the
-completion, the batch multiplier and the sum adder (875 ps). Because the mapping sizes every path only as
-far as the longest one, the pick loop comes out at 846 ps against the base's 667 ps. Two changes would
-shorten it: a reload that multiplies the registered unscaled load and writes only the scaled load, and the
-batch multiplier's accumulate input taking the scaled load, so that one carry-propagate adder forms the sum.
-Neither is built.

@@ -178,8 +178,9 @@ module tpr_arbiter
   logic skid_clk;
 
   // weight reload
-  // A committed weight write holds the pick for two cycles. The first rescales the cost of the batch in
-  // c6, the second reloads every scaled load from its unscaled load, and the pick resumes on the third.
+  // A committed weight write holds the pick for two cycles. In the first the multipliers reload every
+  // scaled load from its unscaled load, in the second they form the sums again, and the pick resumes on the
+  // third.
   if (WEIGHTED) begin : g_reload
     logic [CLUSTERS-1:0][WEIGHT_W-1:0] weight;
     logic reload_request;
@@ -187,8 +188,6 @@ module tpr_arbiter
     logic reload_second;
     logic reload_seen;
     logic hold;
-    logic [COST_W-1:0] scale_cost;
-    logic main_cost_clk;
 
 `ifdef TPR_WB
     assign weight = cfg_weight;
@@ -207,26 +206,10 @@ module tpr_arbiter
 
     assign reload_first = reload_request & !reload_seen;
     assign hold = reload_first | reload_second;
-
-    // cost to scale: the incoming batch, the skid's batch as it moves up, or the held batch at a reload
-    assign scale_cost = reload_first & main_valid ? main_batch.cost : skid_valid ? skid_batch.cost : batch.cost;
-
-    tpr_clock_gate u_main_cost_gate (
-      .clk(clk),
-      .enable(main_load | (reload_first & main_valid)),
-      .test_enable(test_enable),
-      .gated_clk(main_cost_clk)
-    );
   end
 
   assign batch_ready = !skid_valid;
-
-  // c6 stays put in the reload's second cycle, because the multipliers are then busy with the loads
-  if (WEIGHTED) begin : g_reload_advance
-    assign advance = (!main_valid & !g_reload.reload_second) | pick_any;
-  end else begin : g_advance
-    assign advance = !main_valid | pick_any;
-  end
+  assign advance = !main_valid | pick_any;
   assign main_load = advance & (skid_valid | batch_valid);
   assign skid_load = !advance & batch_valid & !skid_valid;
 
@@ -318,10 +301,8 @@ module tpr_arbiter
     end
   end
 
-  // cost of the batch that the pick will see next cycle; the weighted revision scales its own
-  /* verilator lint_off UNUSEDSIGNAL */
+  // cost of the batch that the pick will see next cycle
   logic [COST_W-1:0] next_cost;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign next_cost = !advance ? main_batch.cost : skid_valid ? skid_batch.cost : batch.cost;
 
@@ -358,11 +339,10 @@ module tpr_arbiter
 
     if (WEIGHTED) begin : g_scaled
       logic [LOAD_W-1:0] multiplicand;
-      logic [LOAD_W-1:0] product;
+      logic [LOAD_W-1:0] addend;
+      logic [SUM_W-1:0] product;
       logic [SCALED_COST_W-1:0] done_product;
       logic [SCALED_COST_W-1:0] done_scaled_c6;
-      logic [SCALED_COST_W-1:0] main_scaled_cost;
-      logic [SCALED_COST_W-1:0] next_scaled_cost;
       logic [SCALED_COST_W-1:0] scaled_done;
       logic [LOAD_W-1:0] scaled_load_q;
       logic [LOAD_W+1:0] rest_scaled_difference;
@@ -370,29 +350,6 @@ module tpr_arbiter
       logic [LOAD_W-1:0] rest_scaled_load;
       logic [LOAD_W-1:0] pick_scaled_load;
       logic [LOAD_W-1:0] next_scaled_load;
-
-      // c6 scaling of the batch cost, or in a reload's second cycle of the unscaled load as it leaves
-      // that cycle; the product wraps at 22 bits as a load does
-      assign multiplicand = g_reload.reload_second ? rest_load : LOAD_W'(g_reload.scale_cost);
-
-      tpr_booth_multiplier #(
-        .A_W(LOAD_W),
-        .B_W(WEIGHT_W),
-        .ADDENDS(1),
-        .C_W(1),
-        .P_W(LOAD_W)
-      ) u_cost_multiplier (
-        .multiplicand(multiplicand),
-        .multiplier(g_reload.weight[k]),
-        .addend('0),
-        .product(product)
-      );
-
-      always_ff @(posedge g_reload.main_cost_clk) begin
-        main_scaled_cost <= product[SCALED_COST_W-1:0];
-      end
-
-      assign next_scaled_cost = !advance ? main_scaled_cost : product[SCALED_COST_W-1:0];
 
       // completions are scaled by the weight in force on their way into c6
       tpr_booth_multiplier #(
@@ -412,15 +369,34 @@ module tpr_arbiter
         done_scaled_c6 <= done_product;
       end
 
-      // scaled load, both outcomes of the pick formed ahead of it
+      // scaled load, both outcomes of the pick formed ahead of it; a reload starts from zero
       assign scaled_done = done_valid_c6[k] ? done_scaled_c6 : '0;
       assign rest_scaled_difference = {2'b00, scaled_load_q} - (LOAD_W+2)'(scaled_done);
       assign pick_scaled_difference = {1'b0, sum_q[k]} - (LOAD_W+2)'(scaled_done);
-      assign rest_scaled_load = rest_scaled_difference[LOAD_W+1] ? '0 : rest_scaled_difference[LOAD_W-1:0];
+      assign rest_scaled_load = rest_scaled_difference[LOAD_W+1] | g_reload.reload_first ? '0
+                                : rest_scaled_difference[LOAD_W-1:0];
       assign pick_scaled_load = pick_scaled_difference[LOAD_W+1] ? '0 : pick_scaled_difference[LOAD_W-1:0];
+      assign next_scaled_load = win[k] ? pick_scaled_load : rest_scaled_load;
 
-      // a reload takes the new weight times the unscaled load, which has this cycle's completion already
-      assign next_scaled_load = win[k] ? pick_scaled_load : g_reload.reload_second ? product : rest_scaled_load;
+      // The multiplier forms the next sum, weight times the next batch cost plus the next scaled load, on its
+      // accumulate input, so that the late scaled load meets only the last carry-save row and one adder. In
+      // the first cycle of a reload it forms the new weight times the unscaled load as it leaves that cycle
+      // instead, and the sum it leaves is not used, because the pick is held.
+      assign multiplicand = g_reload.reload_first ? rest_load : LOAD_W'(next_cost);
+      assign addend = next_scaled_load;
+
+      tpr_booth_multiplier #(
+        .A_W(LOAD_W),
+        .B_W(WEIGHT_W),
+        .ADDENDS(1),
+        .C_W(LOAD_W),
+        .P_W(SUM_W)
+      ) u_sum_multiplier (
+        .multiplicand(multiplicand),
+        .multiplier(g_reload.weight[k]),
+        .addend(addend),
+        .product(product)
+      );
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -434,8 +410,8 @@ module tpr_arbiter
           error_credit_overflow[k] <= 1'b0;
         end else begin
           load_q[k] <= next_load;
-          sum_q[k] <= {1'b0, next_scaled_load} + SUM_W'(next_scaled_cost);
-          scaled_load_q <= next_scaled_load;
+          sum_q[k] <= product;
+          scaled_load_q <= g_reload.reload_first ? product[LOAD_W-1:0] : next_scaled_load;
           if (win[k]) begin
             credit_q[k] <= pick_credit;
           end else if (!credit_overflow) begin
@@ -452,7 +428,11 @@ module tpr_arbiter
         end
       end
 
-      // outside a reload the scaled load is the weight times the unscaled load, while neither wraps
+      // a cluster holds no more uncompleted cost than a scaled load can count
+      a_scaled_range: assert property (@(posedge clk) disable iff (!rst_n)
+        load_q[k] * g_reload.weight[k] < 2 ** LOAD_W);
+
+      // outside a reload the scaled load is the weight times the unscaled load
       a_scaled_load: assert property (@(posedge clk) disable iff (!rst_n)
         !g_reload.hold & (load_q[k] * g_reload.weight[k] < 2 ** LOAD_W)
         |-> scaled_load_q == LOAD_W'(load_q[k] * g_reload.weight[k]));
