@@ -581,8 +581,8 @@ The slave holds one write and one read at a time. ``AWREADY`` and ``WREADY`` are
 high, so the next write is accepted no earlier than the edge after the B handshake, and ``ARREADY`` is low
 while ``RVALID`` is high. The slave therefore takes at most one write and one read every two ``axi_clk``
 cycles. The whole 12-bit address is decoded, so an address that is not a multiple of 4 reads as unlisted.
-Bits 31:16 of ``WDATA`` and bits 3:2 of ``WSTRB`` are ignored, because no register of this revision is
-wider than 16 bits. AW and W may arrive in either order or together; the
+In the base revision, bits 31:16 of ``WDATA`` and bits 3:2 of ``WSTRB`` are ignored, because no register of
+that revision is wider than 16 bits. In ``tpr_wb`` they write ``WEIGHT``. AW and W may arrive in either order or together; the
 write commits at the ``axi_clk`` edge at which the second of them is accepted, and ``BVALID`` is high from
 the next cycle until ``BREADY``. ``AWREADY`` and ``WREADY`` stay low for a channel whose half of the write
 has been accepted until the response has been taken. A read returns ``RVALID`` in the cycle after its address
@@ -656,9 +656,12 @@ accepted at a later edge sees the new one. Status registers are sampled at the s
      - 5:0: cluster ``k``'s credit in beats
    * - 0x060
      - ``WEIGHT``
-     - RO
-     - 0
-     - reserved for the cluster weights of the weighted-balancing revision; reads zero here
+     - RO (base), RW (``tpr_wb``)
+     - 0 (base), 0x11111111 (``tpr_wb``)
+     - base: reads zero and ignores writes; ``tpr_wb``: ``4k+3:4k`` is cluster ``k``'s weight, 0 to 15, 0
+       disabling the cluster. A write whose merged value is zero is refused with SLVERR on ``BRESP`` and
+       changes nothing. Every accepted write holds the pick at the next two ``clk`` edges while the scaled
+       loads are reloaded (the specification's Weighted balancing section)
 
 ``PATCH_COUNT`` includes a transfer at edge ``t`` from edge ``t+2``, and ``BATCH_COUNT`` a pick at edge
 ``p`` from edge ``p+2``. A read accepted at ``axi_clk`` edge ``E`` returns the ``clk``-domain status as it
