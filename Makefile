@@ -179,15 +179,22 @@ SIGNOFF_CONFIG ?= signoff/$(REVISION).toml
 SIGNOFF_THREADS ?= 4
 CI_MUTANTS ?= mutants,coverage
 
-.PHONY: signoff-function signoff-early signoff model ci-count
+.PHONY: signoff-function signoff-function-wb signoff-early signoff model ci-count
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,$(CI_MUTANTS) -j $(SIGNOFF_THREADS) --out build/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,$(CI_MUTANTS) -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/ci_function_$(REVISION)
+
+# the weighted-balancing revision's RTL, bench, mutants and coverage, beside the base's
+signoff-function-wb:
+	$(MAKE) --no-print-directory signoff-function REVISION=tpr_wb
 
 signoff-early: $(BUILD)/scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/scan_stitch.odb -j $(SIGNOFF_THREADS) --out build/signoff/ci_early
 
-CI_STEPS := signoff-function global_place scan_stitch signoff-early check_floorplan test_check_floorplan test_flow_checks
+# The two revisions' function checks and the flow run side by side (make -j 3), at 4 threads each.
+CI_STEPS := signoff-function signoff-function-wb global_place scan_stitch signoff-early check_floorplan \
+  test_check_floorplan test_flow_checks
 
 ci: $(CI_STEPS)
 
