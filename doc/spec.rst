@@ -66,8 +66,8 @@ The pick registers it after edge 6 and the staging register after edge 7. The co
 requested from the staging register, so the first beat is driven from edge 10. An unsplit batch of two
 patches sends descriptor 0, descriptor 1, constants 0 and constants 1 on consecutive cycles, so the last beat
 of lane 1 is driven from edge 13. Against the limit of 14 cycles this leaves one cycle. No stage can be added
-without deriving the latency again. The first batch of a split patch, with four sub-patches, has five beats
-and ends at edge 14. Later batches of a split patch follow at one a pick and are not held to the limit.
+without deriving the latency again. The first batch of a split patch has ``SUB_LANES + 1`` beats (three at
+``SUB_LANES`` 2, ending at edge 12, and five at 4, ending at edge 14). Later batches of a split patch follow at one a pick and are not held to the limit.
 
 The C7 loop
 ~~~~~~~~~~~
@@ -201,8 +201,9 @@ Rates
      - 4
      - 0.5 write and 0.5 read
 
-A split patch with four sub-patches a batch needs one pick, three queue words, five beats and one pair read a
-cycle, so it drains at ``SUB_LANES`` sub-patches a cycle while the queues have room.
+A split patch with ``SUB_LANES`` sub-patches a batch needs one pick, three queue words,
+``SUB_LANES + 1`` beats and one pair read a cycle, so it drains at
+``SUB_LANES`` sub-patches a cycle while the queues have room.
 
 Credit sizing
 ~~~~~~~~~~~~~
