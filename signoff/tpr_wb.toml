@@ -18,8 +18,8 @@ keep = ["ports", "pins", "outline"]
 
 # The same feed points as the base revision, on the same M9 straps of the same outline.
 [power]
-sources.VDD = [["M9", 6.36, 27.0], ["M9", 60.36, 27.0], ["M9", 114.36, 27.0], ["M9", 6.36, 81.0], ["M9", 60.36, 81.0], ["M9", 114.36, 81.0], ["M9", 6.36, 135.0], ["M9", 60.36, 135.0], ["M9", 114.36, 135.0], ["M9", 6.36, 189.0], ["M9", 60.36, 189.0], ["M9", 114.36, 189.0]]
-sources.VSS = [["M9", 35.56, 27.0], ["M9", 89.56, 27.0], ["M9", 143.56, 27.0], ["M9", 35.56, 81.0], ["M9", 89.56, 81.0], ["M9", 143.56, 81.0], ["M9", 35.56, 135.0], ["M9", 89.56, 135.0], ["M9", 143.56, 135.0], ["M9", 35.56, 189.0], ["M9", 89.56, 189.0], ["M9", 143.56, 189.0]]
+sources.VDD = [["M9", 49.36, 27.0], ["M9", 103.36, 27.0], ["M9", 157.36, 27.0], ["M9", 49.36, 81.0], ["M9", 103.36, 81.0], ["M9", 157.36, 81.0], ["M9", 49.36, 135.0], ["M9", 103.36, 135.0], ["M9", 157.36, 135.0], ["M9", 49.36, 189.0], ["M9", 103.36, 189.0], ["M9", 157.36, 189.0]]
+sources.VSS = [["M9", 24.56, 27.0], ["M9", 78.56, 27.0], ["M9", 132.56, 27.0], ["M9", 24.56, 81.0], ["M9", 78.56, 81.0], ["M9", 132.56, 81.0], ["M9", 24.56, 135.0], ["M9", 78.56, 135.0], ["M9", 132.56, 135.0], ["M9", 24.56, 189.0], ["M9", 78.56, 189.0], ["M9", 132.56, 189.0]]
 
 [[mode]]
 name = "func"
