@@ -1,14 +1,16 @@
 Integration notes
 =================
 
-``tpr`` is placed in the chip as one hard block, 164.16 um wide and 213.30 um tall. It ships in two revisions,
+``tpr`` is placed in the chip as one hard block, 161.568 um wide and 210.060 um tall. It ships in two revisions,
 the base revision ``tpr`` and the weighted-balancing revision ``tpr_wb``, which have the same outline, the same
 pins and the same cell name ``tpr``, so either can be dropped into the same slot. The behaviour at the ports is
 given in the interface document, and the plan behind the figures below in the specification.
 
 Neither revision is signed off yet. The figures from layout in these notes come from run 08, the latest whole
 sign-off of the base revision, and rest on the SRAM macros' typical-only views, so they are estimates. Its open
-items stand in the sign-off pending list. ``tpr_wb`` has not been built.
+items stand in the sign-off pending list. Run 10 derived the outline again, 161.568 x 210.060 um in place of
+run 08's 164.16 x 213.30 um, and the pins and outline given here are run 10's. ``tpr_wb`` has reached global
+route in this outline.
 
 Placement
 ---------
@@ -21,7 +23,7 @@ x = 0.176 + 0.192 k um from the west edge, which breaks the rule that the top's 
 Pins
 ----
 
-Every signal pin lies on the die edge. The positions below are those of the run 08 database, and ``tpr_wb`` keeps
+Every signal pin lies on the die edge. The positions below are those of the run 10 database, and ``tpr_wb`` keeps
 every pin in place.
 
 .. list-table::
@@ -37,32 +39,32 @@ every pin in place.
      - ``in_*``
      - 491
      - M4
-     - y = 1.0 to 212.3
+     - y = 1.0 to 209.1
    * - east
      - ``cl_valid``, ``cl_data``, ``cl_credit``, ``cl_done_valid``, ``cl_done_cost``
      - 1,304
      - M4, M6
-     - y = 0.5 to 212.8, cluster 0 in the northern eighth and cluster 7 in the southern eighth
+     - y = 0.5 to 209.6, cluster 0 in the northern eighth and cluster 7 in the southern eighth
    * - south
      - ``s_axil_*``
      - 113
      - M5
-     - x = 29.7 to 59.9
+     - x = 27.1 to 57.3
    * - south
      - ``ord_*``
      - 67
      - M5
-     - x = 60.2 to 77.9
+     - x = 57.6 to 75.3
    * - north
      - ``axi_phase``, ``clk``, ``rst_n``, ``scan_en``
      - 4
      - M5
-     - x = 81.1 to 83.6, ``clk`` at 82.1
+     - x = 79.8 to 82.3, ``clk`` at 80.8
    * - north
      - ``scan_in``, ``scan_out``
      - 32
      - M5
-     - x = 2.6 to 161.6
+     - x = 2.5 to 159.0
    * - top
      - ``VDD``, ``VSS``
      - 2
@@ -354,7 +356,7 @@ Revisions
      - ``tpr``
      - ``tpr_wb``
    * - outline, pins, cell name
-     - 164.16 x 213.30 um, 2,013 pins, ``tpr``
+     - 161.568 x 210.060 um, 2,013 pins, ``tpr``
      - the same
    * - ``WEIGHT`` (0x060)
      - reserved, reads zero, writes ignored
