@@ -9,8 +9,8 @@ given in the interface document, and the plan behind the figures below in the sp
 Neither revision is signed off yet. The figures from layout in these notes come from run 08, the latest whole
 sign-off of the base revision, and rest on the SRAM macros' typical-only views, so they are estimates. Its open
 items stand in the sign-off pending list. Run 10 derived the outline again, 161.568 x 210.060 um in place of
-run 08's 164.16 x 213.30 um, and the pins and outline given here are run 10's. ``tpr_wb`` has reached global
-route in this outline.
+run 08's 164.16 x 213.30 um, and the pins and outline given here are run 10's. ``tpr_wb`` has reached hold
+repair in this outline (run 11).
 
 Placement
 ---------

@@ -100,6 +100,24 @@ the figure was not taken.
      - --
      - --
      - 17,238 (51.6%)
+   * - 10
+     - ``SUB_LANES`` 2, die 161.568 x 210.060 um
+     - detailed route, stopped in its third iteration
+     - -3.7 (global route)
+     - -3.7
+     - -3.9
+     - 0
+     - 1,656 markers after iteration 1
+     - 16,872 (52%)
+   * - 11
+     - ``tpr_wb``, run 10 outline and pins
+     - hold repair
+     - +9.4 (repair)
+     - 0
+     - +11.7
+     - --
+     - --
+     - 18,630 (58%)
 
 Records
 -------
@@ -115,3 +133,5 @@ Records
    07_scratch_route
    08_first_pass
    09_eco
+   10_closure
+   11_wb_first_pass
