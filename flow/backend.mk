@@ -7,6 +7,11 @@ CTS_CLUSTER_SIZE ?= 12
 CTS_CLUSTER_DIAMETER ?= 25
 CTS_MAX_WIRE_LENGTH ?= 50
 CTS_BALANCE_TOLERANCE ?= 15
+# port clock gates: how far from a clone its tap may lie (um), the offset that it may keep (ps), and the
+# sinks a tap net may reach
+CTS_TAP_REACH ?= 40
+CTS_TAP_TOLERANCE ?= 10
+CTS_TAP_FANOUT ?= 16
 # drivers that a weak clock net or a late leaf may take, in order of strength
 CTS_DRIVE_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # clock slew at the slow corner on placement parasitics, in ps, against 60 at the typical corner routed
@@ -52,12 +57,13 @@ GDS_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_LENGTH CTS_BALANCE_TOLERANCE \
-  CTS_DRIVE_BUFFERS CTS_MAX_SLEW CTS_PORT_TOLERANCE \
+  CTS_TAP_REACH CTS_TAP_TOLERANCE CTS_TAP_FANOUT CTS_DRIVE_BUFFERS CTS_MAX_SLEW CTS_PORT_TOLERANCE \
   SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_DERATE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ITERATIONS ROUTING_ADJUSTMENTS ROUTE_ITERATIONS FILL_CELLS CORNERS
 
 CTS_SETTINGS := CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS=$(CTS_BUFFERS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
   CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MAX_WIRE_LENGTH=$(CTS_MAX_WIRE_LENGTH) \
-  CTS_BALANCE_TOLERANCE=$(CTS_BALANCE_TOLERANCE) CTS_DRIVE_BUFFERS=$(CTS_DRIVE_BUFFERS) CTS_MAX_SLEW=$(CTS_MAX_SLEW) \
+  CTS_BALANCE_TOLERANCE=$(CTS_BALANCE_TOLERANCE) CTS_TAP_REACH=$(CTS_TAP_REACH) CTS_TAP_TOLERANCE=$(CTS_TAP_TOLERANCE) \
+  CTS_TAP_FANOUT=$(CTS_TAP_FANOUT) CTS_DRIVE_BUFFERS=$(CTS_DRIVE_BUFFERS) CTS_MAX_SLEW=$(CTS_MAX_SLEW) \
   CTS_PORT_TOLERANCE=$(CTS_PORT_TOLERANCE)
 REPAIR_SETTINGS := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN)
 HOLD_SETTINGS := HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_DERATE=$(SRAM_HOLD_DERATE) HOLD_CORNER=$(HOLD_CORNER)
@@ -67,11 +73,12 @@ ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_
   CAP_MARGIN=$(CAP_MARGIN)
 ECO_ROUTE_SETTINGS := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 FINISH_SETTINGS := FILL_CELLS=$(FILL_CELLS) CORNERS=$(SIGNOFF_CORNERS)
-BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha eco_route.sha finish.sha gds.sha views.sha)
+BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha scan_order.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha eco_route.sha finish.sha gds.sha views.sha)
 
-.PHONY: cts repair repair_hold global_route detail_route route eco eco_route finish gds views clean_backend
+.PHONY: cts scan_order repair repair_hold global_route detail_route route eco eco_route finish gds views clean_backend
 
 cts: $(BUILD)/cts.odb
+scan_order: $(BUILD)/scan_order.odb
 repair: $(BUILD)/repair.odb
 repair_hold: $(BUILD)/repair_hold.odb
 global_route: $(BUILD)/global_route.odb
@@ -97,10 +104,16 @@ $(STAMPS)/cts.sha: flow/cts.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call openroad_stage,cts,$(BUILD)/detail_place.odb)
 
-$(STAMPS)/repair.sha: flow/repair.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/cts.odb $(FUNC_SDC) FORCE
+# chains stitched again by clock leaf, once the leaves exist, so that few scan hops need hold buffers
+$(STAMPS)/scan_order.sha: flow/scan_order.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/cts.odb $(FUNC_SDC) FORCE
+	$(call stamp,$(SETTINGS))
+$(BUILD)/scan_order.odb: $(STAMPS)/scan_order.sha
+	$(call openroad_stage,scan_order,$(BUILD)/cts.odb)
+
+$(STAMPS)/repair.sha: flow/repair.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/scan_order.odb $(FUNC_SDC) FORCE
 	$(call stamp,$(SETTINGS))
 $(BUILD)/repair.odb: $(STAMPS)/repair.sha
-	$(call openroad_stage,repair,$(BUILD)/cts.odb)
+	$(call openroad_stage,repair,$(BUILD)/scan_order.odb)
 
 # hold at the fast corner in a session of its own, where generated clocks are timed right
 $(STAMPS)/repair_hold.sha: flow/repair_hold.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/repair.odb $(FUNC_SDC) FORCE
@@ -225,7 +238,7 @@ test_check_abstract: $(VIEWS)/$(DESIGN).lef
 
 clean: clean_backend
 clean_backend:
-	rm -rf $(BUILD)/cts.odb $(BUILD)/repair.odb $(BUILD)/repair_hold.odb $(BUILD)/global_route.odb $(BUILD)/detail_route.odb \
+	rm -rf $(BUILD)/cts.odb $(BUILD)/scan_order.odb $(BUILD)/repair.odb $(BUILD)/repair_hold.odb $(BUILD)/global_route.odb $(BUILD)/detail_route.odb \
 	  $(dir $(FINAL)) $(VIEWS) $(BACKEND_STAMPS)
 
 .DEFAULT_GOAL := $(backend_default_goal)

@@ -330,23 +330,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $tail connect $previous
 }
 
-# Buffers from electrical repair that carried only a scan hop lose their load here. They are left in
-# place and listed, because this stage removes no cell.
-set unloaded {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-    continue
+# Buffers from electrical repair that carried only an old scan hop lose their load here, and are
+# removed with their nets, repeatedly, since a chain of them empties from its end.
+set removed {}
+while 1 {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      lappend unloaded $inst
+    }
   }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
+  if {[llength $unloaded] == 0} {
+    break
   }
-  set net [$output getNet]
-  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    lappend unloaded [$inst getName]
+  foreach inst $unloaded {
+    set net [[$inst findITerm Y] getNet]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
   }
 }
-puts "scan_order: [llength $unloaded] repeaters without a load: [lrange $unloaded 0 9]"
+puts "scan_order: [llength $removed] repeaters without a load removed: [lrange $removed 0 9]"
 
 # checks on the new chains
 set traced [trace_chains]
