@@ -15,15 +15,23 @@ set top_pitch $::env(TOP_STRAP_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+
+# M5 taps the rails at half the M6 pitch, because the 0.018 um rails lose the most between taps
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 # M8 carries the east band's current from the VDD feeds 20 to 30 um away. Straps under 0.5 um
 # need only 0.04 um of spacing, against 1 um over 1 um wide, so narrow straps cover the most.
 add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 0.5
 
-# M9 keeps the strap centres of the feed points, 3.2 um apart, at the widest that the spacing allows
+# M9 keeps the 2.0 um straps on the feed points' centres, 3.2 um apart, which carry a feed's current
+# along the strap before it spreads. Three pairs of 0.48 um straps fill the rest of each pitch, since
+# straps under 0.5 um need only 0.04 um between them. They stand 1.06 um clear of the wide straps:
+# pdngen drops a narrow strap that is exactly the 1.0 um spacing away.
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch $top_pitch -offset 0.8
+foreach offset {6.30 7.50 8.70} {
+  add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.12 -pitch $top_pitch -offset $offset
+}
 
 # M6 to M8 goes through single-track M7 straps, VSS and VDD on the two block tracks
 # between a pair of the top's tracks, so that no supply metal touches the top's tracks.
@@ -43,9 +51,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros: M5 straps across their M4 supply pins and M6 straps above, reached by the core's M7
-# Each macro draws 7 to 10 mA a rail, so its straps are about twice as dense as the core's.
+# Each macro draws 7 to 10 mA a rail. Its M4 pins are 0.096 um wide, so the M5 straps cross them
+# every 1.152 um to keep the pins' own drop small.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.304 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.152 -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.4
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
