@@ -11,7 +11,7 @@ CTS_BALANCE_TOLERANCE ?= 15
 # sinks a tap net may reach
 CTS_TAP_REACH ?= 40
 CTS_TAP_TOLERANCE ?= 10
-CTS_TAP_FANOUT ?= 16
+CTS_TAP_FANOUT ?= 12
 # drivers that a weak clock net or a late leaf may take, in order of strength
 CTS_DRIVE_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # clock slew at the slow corner on placement parasitics, in ps, against 60 at the typical corner routed

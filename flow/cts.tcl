@@ -34,24 +34,12 @@ foreach inst [macros] {
 }
 puts "cts: clock pins of [dict size $macro_clock_pins] macros taken off the clock"
 
-# tree
-# The generated clock at the AXI4-Lite gate hides the registers behind it from the tree builder's
-# latency balancing, which then delays the whole branch, so the tree is built for clk alone and the
-# generated clock comes back with the constraints once the tree stands.
-delete_generated_clock [all_clocks]
-repair_clock_inverters
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets
-set_wire_parasitics
-estimate_parasitics -placement
-
-# macro clock pins on leaf buffers of their own
-# Each macro clock pin gets a leaf buffer of the root's size placed by the pin, so that the 25 fF pin
-# and its wire stay off the branch. The buffer hangs on the branch of the free register tree whose
-# driver is nearest the pin, which keeps the branch short and clocks the macro with its registers.
-# A free branch traces back to the clock port through cells of one input alone, so no macro hangs
-# behind a clock gate.
+# port clock gates cloned by register group
+# A clock gate at the end of the register tree adds its own delay and a subtree of one or two buffer
+# levels, which clocked the cluster port registers up to 138 ps after the free registers (run 10). Every
+# gate that clocks a port register is therefore cloned, one clone for each group of registers that a leaf
+# buffer would drive, placed amid its group, so that no buffer stands between a clone and its registers.
+# The AXI4-Lite gate stays whole, because its output carries the generated clock.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -80,6 +68,150 @@ proc output_net {inst} {
   return NULL
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc is_tree_sink {pin} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  return [expr {![string match fake* $master] && ![string match ICG* $master]}]
+}
+
+set port_clock_pins {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] eq "scan_en"} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      if {[is_tree_sink $clock_pin]} {
+        dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+}
+foreach port [all_outputs] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      if {[is_tree_sink $clock_pin]} {
+        dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+}
+if {[dict size $port_clock_pins] == 0} {
+  fail "no register found on a port path"
+}
+puts "cts: [dict size $port_clock_pins] port registers"
+
+set generated_gates {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach pin [get_property $clock sources] {
+      dict set generated_gates [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+
+set port_gates {}
+dict for {name pin} $port_clock_pins {
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set gate [$driver getInst]
+  if {[string match ICG* [[$gate getMaster] getName]] && ![dict exists $generated_gates $gate]} {
+    dict set port_gates $gate 1
+  }
+}
+
+# Groups are halved along their longer side until each holds no more than a leaf's registers.
+proc register_groups {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set points {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend points [list $sink $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $sorted $half end] {lindex $point 0}]
+  return [concat [register_groups $first $size] [register_groups $second $size]]
+}
+
+set clones 0
+set port_clones {}
+dict for {gate unused} $port_gates {
+  set gated_net [output_net $gate]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set index 0
+  foreach group [register_groups $sinks $::env(CTS_CLUSTER_SIZE)] {
+    if {$index == 0} {
+      set clone $gate
+      set output $gated_net
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+      }
+      set output [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      $output setSigType [$gated_net getSigType]
+      [$clone findITerm GCLK] connect $output
+      incr clones
+    }
+    set xs {}
+    set ys {}
+    foreach sink $group {
+      lassign [$sink getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      $sink connect $output
+    }
+    $clone setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $clone setPlacementStatus PLACED
+    dict set port_clones $clone 1
+    incr index
+  }
+}
+global_connect
+puts "cts: [dict size $port_gates] clock gates on port registers, $clones clones added"
+
+# tree
+# The generated clock at the AXI4-Lite gate hides the registers behind it from the tree builder's
+# latency balancing, which then delays the whole branch, so the tree is built for clk alone and the
+# generated clock comes back with the constraints once the tree stands.
+delete_generated_clock [all_clocks]
+repair_clock_inverters
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+set_wire_parasitics
+estimate_parasitics -placement
+
+# macro clock pins on leaf buffers of their own
+# Each macro clock pin gets a leaf buffer of the root's size placed by the pin, so that the 25 fF pin
+# and its wire stay off the branch. The buffer hangs on the branch of the free register tree whose
+# driver is nearest the pin, which keeps the branch short and clocks the macro with its registers.
+# A free branch traces back to the clock port through cells of one input alone, so no macro hangs
+# behind a clock gate.
 proc drives_clock {inst} {
   set net [output_net $inst]
   return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
@@ -253,10 +385,6 @@ proc branch_arrivals {} {
   return $branches
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 set balance_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
 set inserted 0
@@ -268,7 +396,7 @@ foreach {phase rounds} {late 2 early 4} {
     set changed 0
     dict for {gate arrivals} $branches {
       set pin [expr {$gate eq "" ? "NULL" : [clock_input $gate]}]
-      if {$pin eq "NULL"} {
+      if {$pin eq "NULL" || [dict exists $port_clones $gate]} {
         continue
       }
       set offset [expr {[mean $arrivals] - $target}]
@@ -323,14 +451,12 @@ puts "cts: $inserted balance buffers inserted, $moved gate clock pins moved up"
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 estimate_parasitics -placement
 
-# port registers balanced as a group
-# Port budgets count from the mean arrival of all registers, and every register on a port path, scan
-# chain ends included, must lie within 5% of the period of it at every corner. The gated branches at
-# the cluster ports came 60 ps late and the intake's free registers 50 ps early, so each leaf net is
-# judged by the port registers on it at the slow corner. A late leaf gets a stronger clock gate, one
-# size a round, and then a stronger leaf buffer. An early leaf gets a buffer ahead of its port
-# registers. Taking port registers past their leaf buffer, or the buffer below a gate out, left the
-# net above them at 120 to 360 ps of slew, so neither is done.
+# port clock gates on the tap that matches
+# The tree builder hangs the clones from 30 ps before to 80 ps after the free registers' mean arrival,
+# and moving a clone up a whole level overshot by as much again. Each clone therefore takes its clock from
+# the ungated net within reach whose arrival puts its registers nearest the mean arrival of all registers
+# at the slow corner, and a late clone with no such net gets a stronger gate. A net takes at most two
+# clones a round, to keep its slew.
 proc stronger_master {inst} {
   set name [[$inst getMaster] getName]
   if {[regexp {^ICGx([123])_ASAP7_75t_(\w+)$} $name -> size flavour]} {
@@ -346,41 +472,113 @@ proc stronger_master {inst} {
   return NULL
 }
 
-proc is_tree_sink {pin} {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  return [expr {![string match fake* $master] && ![string match ICG* $master]}]
-}
-
-set port_clock_pins {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] eq "scan_en"} {
-    continue
-  }
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
-      if {[is_tree_sink $clock_pin]} {
-        dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
-      }
+proc net_arrival {net} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
+  return [expr {[llength $arrivals] > 0 ? [mean $arrivals] : 1e9}]
 }
-foreach port [all_outputs] {
-  foreach pin [get_fanin -to $port -startpoints_only -flat] {
-    if {[get_property $pin is_port]} {
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set taps {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [input_net [$driver getInst]] ne "NULL" && [on_free_clock $net]} {
+    lappend taps [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+set reach [ord::microns_to_dbu $::env(CTS_TAP_REACH)]
+set tap_tolerance $::env(CTS_TAP_TOLERANCE)
+set retapped 0
+set resized 0
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals {}
+  set all {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![is_tree_sink $pin]} {
       continue
     }
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
-      if {[is_tree_sink $clock_pin]} {
-        dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      set gate [gate_of $net]
+      if {[dict exists $port_clones $gate]} {
+        dict lappend arrivals $gate $arrival
       }
     }
   }
+  set target [mean $all]
+  set tap_arrivals [dict create]
+  foreach tap $taps {
+    dict set tap_arrivals [lindex $tap 0] [net_arrival [lindex $tap 0]]
+  }
+  set added {}
+  set changed 0
+  dict for {gate gate_arrivals} $arrivals {
+    set offset [expr {[mean $gate_arrivals] - $target}]
+    if {abs($offset) <= $tap_tolerance} {
+      continue
+    }
+    set pin [clock_input $gate]
+    set feed [$pin getNet]
+    set feed_arrival [get_property [get_pins [$gate getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    lassign [$gate getLocation] x y
+    set best NULL
+    set best_offset $offset
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y
+      if {abs($tap_x - $x) + abs($tap_y - $y) > $reach || $net eq $feed} {
+        continue
+      }
+      set new_offset [expr {$offset + [dict get $tap_arrivals $net] - $feed_arrival}]
+      if {abs($new_offset) >= abs($best_offset) - $tap_tolerance} {
+        continue
+      }
+      set count [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
+      if {$count < 2 && [sink_count $net] + $count < $::env(CTS_TAP_FANOUT)} {
+        set best $net
+        set best_offset $new_offset
+      }
+    }
+    if {$best ne "NULL"} {
+      $pin connect $best
+      dict incr added $best
+      incr changed
+      incr retapped
+    } elseif {$offset > 0 && [stronger_master $gate] ne "NULL"} {
+      $gate swapMaster [stronger_master $gate]
+      incr changed
+      incr resized
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
-if {[dict size $port_clock_pins] == 0} {
-  fail "no register found on a port path"
-}
-puts "cts: [dict size $port_clock_pins] port registers"
+puts "cts: $retapped port clock gate taps moved, $resized gates strengthened"
 
+# port registers balanced as a group
+# Port budgets count from the mean arrival of all registers, and every register on a port path, scan
+# chain ends included, must lie within 5% of the period of it at every corner. The intake's free
+# registers came 50 ps early in run 10, so each leaf net is judged by the port registers on it at the
+# slow corner, after the clones have their taps. A late leaf gets a stronger clock gate, one
+# size a round, and then a stronger leaf buffer. An early leaf gets a buffer ahead of its port
+# registers. Taking port registers past their leaf buffer, or the buffer below a gate out, left the
+# net above them at 120 to 360 ps of slew, so neither is done.
 proc clock_means {} {
   set sums {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
