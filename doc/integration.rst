@@ -195,8 +195,10 @@ minimum-width wire, so the channel is 0.096 um wide. ``check_abstract`` holds th
 Power
 -----
 
-The power pins ``VDD`` and ``VSS`` are the block's M9 straps. The M9 straps run north-south, 2.0 um wide on a
-10.8 um pitch, with ``VDD`` centred at x = 6.16 um and ``VSS`` at x = 2.96 um plus multiples of the pitch. The
+The power pins ``VDD`` and ``VSS`` are the block's M9 straps, which run north-south. Each 10.8 um pitch holds a
+2.0 um strap of each rail, ``VDD`` centred at x = 6.16 um and ``VSS`` at x = 2.96 um, and three pairs of 0.48 um
+straps, ``VSS`` at x = 8.46, 9.66 and 10.86 um and ``VDD`` at x = 9.06, 10.26 and 11.46 um, plus multiples of
+the pitch. Every M9 strap is a pin, and the feed points lie on the centres of the 2.0 um straps. The
 chip's bump array over the block is not fixed, so the block's static drop is computed with each rail fed at
 twelve points on its own M9 straps, 54 um apart in both directions, and the ``VSS`` points about half a pitch
 west of the ``VDD`` points:
@@ -218,7 +220,9 @@ The array is placed so that each rail has a column over the east band, where 16 
 of the block's current. Up to run 08 the ``VDD`` columns stood at x = 6.36, 60.36 and 114.36 um, 30 um west of
 the dispatch queues, and 65% of the worst ``VDD`` drop accrued on M8 between the last column and the queues.
 On run 08's placement with the run 10 grid, the shifted array took the estimated worst drop from 4.46% to
-3.26% on ``VDD`` and from 2.93% to 3.00% on ``VSS``.
+3.26% on ``VDD`` and from 2.93% to 3.00% on ``VSS``. On run 10's placement the same estimate gives 2.74% and
+2.63% with the run 10 grid, and 2.17% and 1.99% with the grid of run 12, which adds core M5 straps and narrow M9
+straps.
 
 Points rather than whole straps are fed because feeding a strap along its length hides the strap's own drop.
 Drops at successive levels add, and the block is the only level below the bumps, so the whole static drop

@@ -357,7 +357,10 @@ both resets are in effect together. An AXI4-Lite reset alone therefore cannot re
 software disabled on a harvested part.
 
 Full scan uses SDFH flops swapped in by the flow, in 16 chains balanced within 5% and stitched by location.
-SDFH has only QN, so chains invert. Clock gates (``tpr_clock_gate``, an ICG cell with its test enable on
+SDFH has only QN, so chains invert. The chains are stitched once after placement and again after the clock
+tree, when the flops of each leaf clock net are made consecutive and each chain starts and ends on a flop
+within 20 ps of the mean clock arrival at SS. A hop between two leaves needs a hold buffer far more often
+than a hop within one (run 10's tree: 0.05 buffers a hop within a leaf, 0.93 between gates). Clock gates (``tpr_clock_gate``, an ICG cell with its test enable on
 ``scan_en``) gate the register groups that hold data only while valid: intake skids, pipeline stages, queue
 staging and port output registers. Every clock gate, the AXI4-Lite one included, is held open by ``scan_en``.
 
@@ -458,12 +461,19 @@ tall east edge therefore loses a third of its best vertical layer, and that is w
 meet.
 
 The grid is M1 and M2 rails, M5 and M6 straps, M7 straps only on block-owned tracks, and M8 and M9 straps.
-The power pins are on M9. Every macro has its own grid of M5 straps at 2.304 um across its M4 supply pins
-and M6 straps at 2.7 um above them, reached by the core's M7. Single-track M7 pairs stand in every eighth
-gap between the top's tracks (1.536 um). M8 is 0.48 um straps at a 1.04 um pitch, the densest cover that
-the narrow-strap spacing allows, because M8 carries the current from the feed columns across the east band.
-M9 is 2.0 um straps on a 10.8 um pitch. On run 08's grid, 65% of the worst ``VDD`` drop accrued on M8 and
-13% on its single-track M7 straps every 28th gap. Static drop is held within
+The power pins are on M9. M5 pairs stand every 2.7 um and M6 pairs every 5.4 um, because the 0.018 um rails
+lose the most between M5 taps. Every macro has its own grid of M5 straps at 1.152 um across its 0.096 um M4
+supply pins and M6 straps at 2.7 um above them, reached by the core's M7. Single-track M7 pairs stand in every
+eighth gap between the top's tracks (1.536 um). M8 is 0.48 um straps at a 1.04 um pitch, the densest cover
+that the narrow-strap spacing allows, because M8 carries the current from the feed columns across the east
+band. M9 has a 2.0 um strap of each rail every 10.8 um on the feed points' columns and three pairs of 0.48 um
+straps between them. The straps cover 19.5% of the M5 track length, 16.5% of M6 and 8.0% of M7.
+
+On run 08's grid, 65% of the worst ``VDD`` drop accrued on M8 and 13% on its single-track M7 straps every
+28th gap. An own static analysis on run 10's placement, with run 08's instance powers, the sign-off's layer
+resistances and only the feed points as sources, gave 2.74% on ``VDD`` and 2.63% on ``VSS`` for the second
+grid and 2.17% and 1.99% for this one, with M8 and M9 carrying most of the rest. These are estimates on the
+typical-only SRAM views. Static drop is held within
 3% of 0.63 V per rail at SS, with 1.5 mW per 128x64, 2 mW per 256x64 and 1.2 mW per 64x64 macro added. The
 block is the only level, so the whole 3% is its own.
 
