@@ -456,7 +456,13 @@ estimate_parasitics -placement
 # and moving a clone up a whole level overshot by as much again. Each clone therefore takes its clock from
 # the ungated net within reach whose arrival puts its registers nearest the mean arrival of all registers
 # at the slow corner, and a late clone with no such net gets a stronger gate. A net takes at most two
-# clones a round, to keep its slew.
+# clones a round.
+# On run 10's placement, clones hung 20 to 40 um from a leaf or delay buffer left twelve such nets at
+# 54 to 60 ps with the strongest driver, because the wire's own resistance sets the far pins' slew. Every
+# net that gains a clone is therefore measured after the round, and its driver is strengthened while it is
+# over a tenth below CTS_MAX_SLEW. With the strongest driver, the farthest clone of the round goes back to
+# its old feed and never tries that net again. The tenth is left for the stronger gates and the
+# legalization that follow, which took such nets from 45 to 52 ps.
 proc stronger_master {inst} {
   set name [[$inst getMaster] getName]
   if {[regexp {^ICGx([123])_ASAP7_75t_(\w+)$} $name -> size flavour]} {
@@ -482,6 +488,16 @@ proc net_arrival {net} {
   return [expr {[llength $arrivals] > 0 ? [mean $arrivals] : 1e9}]
 }
 
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -501,8 +517,13 @@ foreach net [$block getNets] {
 }
 set reach [ord::microns_to_dbu $::env(CTS_TAP_REACH)]
 set tap_tolerance $::env(CTS_TAP_TOLERANCE)
+set max_slew $::env(CTS_MAX_SLEW)
+set tap_slew [expr {0.9 * $max_slew}]
 set retapped 0
 set resized 0
+set tap_drivers 0
+set undone 0
+set refused {}
 for {set round 0} {$round < 6} {incr round} {
   set arrivals {}
   set all {}
@@ -526,6 +547,7 @@ for {set round 0} {$round < 6} {incr round} {
     dict set tap_arrivals [lindex $tap 0] [net_arrival [lindex $tap 0]]
   }
   set added {}
+  set moves {}
   set changed 0
   dict for {gate gate_arrivals} $arrivals {
     set offset [expr {[mean $gate_arrivals] - $target}]
@@ -540,7 +562,8 @@ for {set round 0} {$round < 6} {incr round} {
     set best_offset $offset
     foreach tap $taps {
       lassign $tap net tap_x tap_y
-      if {abs($tap_x - $x) + abs($tap_y - $y) > $reach || $net eq $feed} {
+      set tap_distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$tap_distance > $reach || $net eq $feed || [dict exists $refused $gate $net]} {
         continue
       }
       set new_offset [expr {$offset + [dict get $tap_arrivals $net] - $feed_arrival}]
@@ -551,11 +574,13 @@ for {set round 0} {$round < 6} {incr round} {
       if {$count < 2 && [sink_count $net] + $count < $::env(CTS_TAP_FANOUT)} {
         set best $net
         set best_offset $new_offset
+        set best_distance $tap_distance
       }
     }
     if {$best ne "NULL"} {
       $pin connect $best
       dict incr added $best
+      dict lappend moves $best [list $best_distance $gate $pin $feed]
       incr changed
       incr retapped
     } elseif {$offset > 0 && [stronger_master $gate] ne "NULL"} {
@@ -568,8 +593,41 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
   estimate_parasitics -placement
+
+  # tapped nets held to the slew limit
+  for {set pass 0} {$pass < 8 && [dict size $moves] > 0} {incr pass} {
+    set fixed 0
+    dict for {net net_moves} $moves {
+      if {[net_slew $net] <= $tap_slew} {
+        dict unset moves $net
+        continue
+      }
+      set driver [[driver_of $net] getInst]
+      if {[stronger_master $driver] ne "NULL"} {
+        $driver swapMaster [stronger_master $driver]
+        incr tap_drivers
+      } else {
+        set net_moves [lsort -real -decreasing -index 0 $net_moves]
+        lassign [lindex $net_moves 0] distance gate pin feed
+        $pin connect $feed
+        dict set refused $gate $net 1
+        dict set moves $net [lrange $net_moves 1 end]
+        if {[llength [dict get $moves $net]] == 0} {
+          dict unset moves $net
+        }
+        incr retapped -1
+        incr undone
+      }
+      incr fixed
+    }
+    if {$fixed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
 }
 puts "cts: $retapped port clock gate taps moved, $resized gates strengthened"
+puts "cts: $tap_drivers tap drivers strengthened and $undone taps undone to hold the slew"
 
 # port registers balanced as a group
 # Port budgets count from the mean arrival of all registers, and every register on a port path, scan
@@ -662,38 +720,43 @@ puts "cts: $delayed port buffers inserted, $strengthened drivers strengthened"
 # Every clock pin must see at most 60 ps at the typical corner once routed, and routed leaf nets read
 # up to half as much again as this placement estimate. Each clock net is therefore held to
 # CTS_MAX_SLEW at the slow corner, by a stronger driver where it is over.
+# Legalizing the clones and the tree moved root buffers up to 15 um from the gates that drive them,
+# which left gated nets of a single buffer at 50 to 61 ps, so the nets are judged on the legalized
+# placement and legalized again after each pass.
 proc clock_slews {} {
   set slews {}
   foreach net [[design_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq "NULL"} {
       continue
     }
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if {[get_property $pin direction] eq "input"} {
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      }
-    }
-    dict set slews $net $worst
+    dict set slews $net [net_slew $net]
   }
   return $slews
 }
 
-set max_slew $::env(CTS_MAX_SLEW)
-for {set round 0} {$round < 4} {incr round} {
-  set changed 0
-  dict for {net slew} [clock_slews] {
-    set driver [[driver_of $net] getInst]
-    if {$slew > $max_slew && [stronger_master $driver] ne "NULL"} {
-      $driver swapMaster [stronger_master $driver]
-      incr changed
-    }
-  }
-  if {$changed == 0} {
-    break
-  }
+for {set pass 0} {$pass < 2} {incr pass} {
+  detailed_placement
   estimate_parasitics -placement
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    dict for {net slew} [clock_slews] {
+      set driver [[driver_of $net] getInst]
+      if {$slew > $max_slew && [stronger_master $driver] ne "NULL"} {
+        $driver swapMaster [stronger_master $driver]
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
 }
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 set slews [clock_slews]
 set over 0
 dict for {net slew} $slews {
@@ -704,10 +767,6 @@ dict for {net slew} $slews {
 }
 puts [format "cts: worst clock slew %.1f ps at the slow corner, %d of %d clock nets above %s ps" \
   [tcl::mathfunc::max {*}[dict values $slews]] $over [dict size $slews] $max_slew]
-
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 
 report_clock_skew -setup
 report_clock_skew -hold
