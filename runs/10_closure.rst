@@ -202,10 +202,61 @@ The markers lie mostly on M2, where the cells' pins are reached:
    [INFO DRT-0199]   Number of violations = 1656.
    eolKeepOut           0    489      0     70      0     74      0     21      0      0      0
 
-Iteration 1 left 1,656 markers against run 08's 2,874, but took 61 minutes on twelve threads, and most of
-what is left is M2 end-of-line keep-out at pin access. The next run judges cell padding or a lower local
-density around the densest rows at global route, since the layer adjustments have already moved 30% of the
-M2 and M3 demand upward.
+Iteration 1 left 1,656 markers against run 08's 2,874, and most of what is left is M2 end-of-line keep-out at
+pin access. The route was started again from the saved global-route database in the next session, on twelve
+threads, and converged:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17597.
+   [INFO DRT-0199]   Number of violations = 1656.
+   [INFO DRT-0199]   Number of violations = 848.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 22:14:19, elapsed time = 02:32:17, memory = 24879.69 (MB), peak = 29767.59 (MB)
+
+The stage took 2 h 39 min with reading and checks, against three hours and 15,959 first-iteration markers
+for run 08 on eight threads. The routed block holds 599,466 um of wire and 701,302 vias, with no antenna
+violation and no routed shape on the top's M7 tracks.
+
+ECO
+---
+
+Timed on its extracted wires, the routed block read:
+
+.. code-block:: text
+
+   == routed, before the ECO
+   slow setup worst slack -14.3
+   slow hold worst slack 20.3
+   fast setup worst slack 314.6
+   fast hold worst slack 1.7
+   eco: 99 new or resized cells, 9 cells removed or replaced
+   eco: 191 nets routed again
+
+The ECO's route then ran in a session of its own and was killed by a segmentation fault after 1 h 20 min at
+29.6 GB, in its first iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     728238
+   [INFO DRT-0184] Done with 324363 vertical wires in 6 frboxes and 239089 horizontal wires in 8 frboxes.
+       Completing 20% with 0 violations.
+       Completing 30% with 858748 violations.
+       Completing 80% with 1895235 violations.
+   Segmentation fault
+
+The router read the guides of every net from the database, not only those of the 191 nets whose wires the
+ECO had removed, and routed the whole block again over the wires already there. That is the cause of both the
+whole-block pass that run 09 measured and this crash. The next ECO keeps guides only on the nets that have no
+wire, or routes in the ECO's own session.
+
+Run 10 was therefore finished from its detailed-route database without the ECO (``build/tpr10n``, the
+finishing script and the GDS writer run by hand with the stage settings), and given to a whole
+``signoff run`` with ``-D build=build/tpr10n``, so that each class can be judged on a routed and extracted
+database. That sign-off had not ended when this record was written. Its -14.3 ps at SS is unrepaired.
 
 Before and after
 ----------------
@@ -221,10 +272,10 @@ sign-off results.
      - Run 10 (flow, estimated)
    * - setup, worst at SS
      - +9.2 ps
-     - -3.7 ps after global-route repair
+     - -3.7 ps after global-route repair, -14.3 ps routed and extracted
    * - hold, worst at FF
      - -7.0 ps, 2 endpoints
-     - -3.9 ps after global-route repair
+     - -3.9 ps after global-route repair, +1.7 ps routed and extracted
    * - data slew over 320 ps
      - 132 pins at SS, 7 at TT, 6 at FF
      - repaired to 240 ps at three corners; not measured extracted
@@ -242,7 +293,7 @@ sign-off results.
      - 3.26% / 3.00% estimated on run 08's placement
    * - DRC
      - pass
-     - not reached
+     - 0 router markers after detailed route (sign-off pending)
    * - hold buffers
      - 13,306
      - 9,462
@@ -264,7 +315,6 @@ fails at 60.2 ps, as sign-off did.
 Not run
 -------
 
-The ECO stage, finishing, GDS, the views, ``signoff run`` and the own checks on a routed database were not
-reached. Scan shift and four-state were not run on this netlist. The IR figures come from OpenROAD's solver
-on run 08's placement, with sign-off's instance powers, layer resistances and feed points, and not from
-sign-off.
+The ECO's route crashed, so no database of run 10 carries the ECO. The views were not built on run 10. The
+IR figures come from OpenROAD's solver on run 08's placement, with sign-off's instance powers, layer
+resistances and feed points, and not from sign-off.

@@ -31,12 +31,15 @@ commit 573237e) in the outline of run 10. Stages ran on four threads beside run 
      - 1,033 hold buffers at FF reported, FF hold +11.7 ps; 88,408 cells, 9,458 of them hold buffers,
        11,701 um2 of cells and taps, 58% utilization with the macros
    * - global route
-     - stopped
-     - the session ended during the stage
+     - 8,183 s
+     - no overflow (M2 45%, M3 51%, M5 34%, M7 12% of the derated resources); 850,768 um of wire;
+       SS setup -89.0 ps before the stage's repair and -15.9 ps after it (TNS -96.7 ps), FF hold +12.2 ps
 
 The weighted balancing costs 1,900 um2 of cells and taps after hold repair (+19.4% over run 10's 9,801 um2),
 against the 8% that sized the outline, so ``tpr_wb`` sits at 58% and not at 54%. Most of the growth is in
 the C6 multipliers and the scaled loads (the specification's Weighted balancing section). Setup met after
 repair at SS on placement parasitics, so the weighted pick loop holds its one cycle at this stage.
 
-Nothing was routed. The stage databases up to hold repair are kept, and the next run starts at global route.
+The global route was run again from the saved hold-repair database in the next session, beside run 10's
+detailed route. It was not routed in detail, because one detailed route fills the machine's memory, and the
+base's clock tree, scan order and grid changed in run 12: ``tpr_wb`` takes those changes in its next run.

@@ -102,22 +102,31 @@ the figure was not taken.
      - 17,238 (51.6%)
    * - 10
      - ``SUB_LANES`` 2, die 161.568 x 210.060 um
-     - detailed route, stopped in its third iteration
-     - -3.7 (global route)
-     - -3.7
-     - -3.9
+     - detailed route; ECO route crashed; finished without the ECO
+     - -14.3 (routed, extracted)
+     - -14.3
+     - +1.7
      - 0
-     - 1,656 markers after iteration 1
+     - 0 router markers
      - 16,872 (52%)
    * - 11
      - ``tpr_wb``, run 10 outline and pins
-     - hold repair
-     - +9.4 (repair)
+     - global route
+     - -15.9 (global route)
+     - -96.7
+     - +12.2
      - 0
-     - +11.7
+     - --
+     - 18,788 (58%)
+   * - 12
+     - cloned port clock gates, scan order, third grid
+     - global route (in progress)
+     - +7.4 (repair)
+     - 0
+     - +14.9
      - --
      - --
-     - 18,630 (58%)
+     - 16,689 (52%)
 
 Records
 -------
@@ -135,3 +144,4 @@ Records
    09_eco
    10_closure
    11_wb_first_pass
+   12_clock_scan_grid

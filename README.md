@@ -16,11 +16,14 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, 
 ## Status
 
 Neither revision is **signed off**. The last whole `signoff run` of the base is that of run 08, which failed
-on hold, slew, clocks, static IR drop and record. Run 10 rebuilt the base with each of those classes fixed
-at its cause and a new outline. Its detailed route was stopped in its third iteration (1,656 markers left)
-when the session ended, so it has no GDS and no sign-off. `tpr_wb` passes its RTL, bench, mutant and coverage
-checks, and its first flow run (run 11) reached hold repair in the base's outline with identical pins, at 58%
-utilization. Every miss is listed in `signoff/pending`.
+on hold, slew, clocks, static IR drop and record. Run 10 rebuilt the base with each of those classes fixed at
+its cause and a new outline, and routed it with no router marker (-14.3 ps at SS and +1.7 ps at FF, routed
+and extracted). Its ECO route crashed, because the router read every net's guides and routed the whole block
+again, so run 10 was finished without the ECO for a whole sign-off, whose result is not recorded here yet.
+Run 12 takes the base through the next designs of the clock tree (cloned port clock gates), the scan order
+(by clock leaf, after the tree) and the grid, and had reached global route. `tpr_wb` passes its RTL, bench,
+mutant and coverage checks, and its first flow run (run 11) reached global route in the base's outline with
+identical pins, at 58% utilization. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,23 +33,23 @@ flow's own reports on estimated parasitics unless marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run, commit |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +9.2 ps at SS (sign-off, run 08); -3.7 ps at SS after global-route repair (run 10) | +9.4 ps at SS after repair (run 11) | 08, 10, 11 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | -7.0 ps at FF on two SRAM pins (sign-off, run 08); -3.9 ps at FF after global-route repair (run 10) | +11.7 ps at FF after hold repair (run 11) | 08, 10, 11 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +9.2 ps at SS (sign-off, run 08); -14.3 ps at SS routed and extracted, before the ECO (run 10) | -15.9 ps at SS after global-route repair (run 11) | 08, 10, 11 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | -7.0 ps at FF on two SRAM pins (sign-off, run 08); +1.7 ps at FF routed and extracted, before the ECO (run 10) | +12.2 ps at FF after global-route repair (run 11) | 08, 10, 11 |
 | Slew, capacitance | Liberty's limits | 132 pins over 320 ps at SS (sign-off, run 08); repaired with 25% and 10% margins at SS, TT and FF in run 10 | not run | 08, 10 |
-| Clock slew | 60 ps at TT | 95.6 ps on 5 pins (sign-off, run 08); 46.6 ps on placement parasitics (run 10) | not run | 08, 10 |
-| Port registers about the mean arrival | within 58.8 ps | 60.2 ps (sign-off, run 08); 64.8 ps at SS on placement parasitics, `check_port_clocks` (run 10) | not run | 08, 10 |
-| Static IR drop | <= 3% per rail at SS | 9.8% VDD, 11.9% VSS (sign-off, run 08); 3.26% and 3.00% estimated on run 08's placement with run 10's grid and feed points | not run | 08, 10 |
+| Clock slew | 60 ps at TT | 95.6 ps on 5 pins (sign-off, run 08); 46.6 ps at TT on placement parasitics (run 10); 45.0 ps at SS at the tree stage (run 12) | not run | 08, 10, 12 |
+| Port registers about the mean arrival | within 58.8 ps | 60.2 ps (sign-off, run 08); 64.7 ps at SS after global route, `check_port_clocks` (run 10); 37.1 ps at SS at the tree stage (run 12) | not run | 08, 10, 12 |
+| Static IR drop | <= 3% per rail at SS | 9.8% VDD, 11.9% VSS (sign-off, run 08); 2.74% and 2.63% estimated on run 10's placement with its grid, 2.17% and 1.99% with run 12's grid | not run | 08, 10, 12 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
 | Utilization | `tpr_wb` at 54%, base near 50% | 52.2% after global-route repair (run 10) | 58% after hold repair (run 11) | 10, 11 |
-| Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10) | 72,033 synthesized | 10 |
+| Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
 | Scan | 16 chains within 5%, shift through every chain | 16 chains, flush through all 16 on run 08's netlist | not run | 08 |
 | Four-state control outputs after reset | none unknown | none (run 08) | not run | 08 |
 | SLVT share | <= 28% of cells | 1.9% (run 10, global route) | 2.8% synthesized | 10 |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no routed shape on a top track (run 08) | not run | 08 |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no routed shape on a top track (run 08; run 10's route reports its shapes clear of the 842 obstructions) | not run | 08, 10 |
 | Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 08) | not run | 08 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
@@ -75,20 +78,19 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Run 10 has no routed database. Its detailed route converged from 17,597 to 1,656 markers in two
-  iterations (97 minutes on twelve threads) and was stopped in the third; most markers are M2 end-of-line
-  keep-outs at pin access. The next run restarts from run 10's global-route database.
-- The port registers' clock: the tree now balances them as a group, but the cluster ports' gated branches
-  still reach 64.8 ps at SS on placement parasitics (58.8 allowed), because their gates sit deep in the tree.
-  The gate trunk is the next design change.
-- Static IR drop: the second grid design and the shifted feed array estimate 3.26% on `VDD` and 3.00% on
-  `VSS` on run 08's placement, against 3%. The sign-off counts each macro at the fakeram views' placeholder
-  clock power plus the specification's figure (4.4 to 6.2 mW a macro against 1.2 to 2 mW). A third grid
-  design is still to be tried before that can be judged as the cause.
-- Hold: 9,462 hold buffers remain, 63% of them on scan hops (run 08's classification). Stitching the chains
-  by clock leaf would remove most of them.
+- The ECO's route (`flow/eco_route.tcl`) runs in a session of its own and routes every net again from the
+  guides stored in the database, over the wires already there (run 10: 1.9 million markers, then a crash at
+  29.6 GB). It must keep guides only on the nets whose wires the ECO removed.
+- Port registers: run 10 reached 64.7 ps at SS on global-route estimates (58.8 allowed). Run 12 clones the
+  port-side clock gates and reads 37.1 ps at the tree stage; it is not yet routed or signed off.
+- Clock slew after cloning is held to 45.0 ps at SS on placement parasitics, with no margin on the worst net.
+- Static IR drop: the third grid estimates 2.17% on `VDD` and 1.99% on `VSS` on run 10's placement (2.74% and
+  2.63% with run 10's grid). No sign-off has measured either grid yet. The sign-off counts each macro at the
+  fakeram views' placeholder clock power plus the specification's figure.
+- Hold: run 12 holds 6,168 hold buffers after hold repair, against 8,757 in run 10, now that the chains are
+  stitched by clock leaf after the tree.
 - `tpr_wb` adds 19.4% of cell area after hold repair (23.9% at synthesis) against the 8% that sized the
-  outline, so it sits at 58% and not 54%. It has not been routed.
+  outline, so it sits at 58% and not 54%. It has not been routed in detail, and takes run 12's changes next.
 - The views (`make views`) were built and read back only on run 08's database; no check reads the Liberty,
   SPEF or SDC views.
 - Release 1.0 is not stated: neither revision has a GDS from the current scripts.
