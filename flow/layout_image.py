@@ -35,6 +35,12 @@ lefdef.produce_via_geometry = False
 
 view = lay.LayoutView()
 view.load_layout(def_path, options, True)
+# filler cells would cover every free site, so they are drawn empty
+layout = view.active_cellview().layout()
+for cell in layout.each_cell():
+    if cell.name.startswith("FILLER"):
+        cell.clear_shapes()
+
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

@@ -258,6 +258,12 @@ finishing script and the GDS writer run by hand with the stage settings), and gi
 ``signoff run`` with ``-D build=build/tpr10n``, so that each class can be judged on a routed and extracted
 database. That sign-off had not ended when this record was written. Its -14.3 ps at SS is unrepaired.
 
+.. image:: img/tpr_run10_routed.png
+   :width: 260
+
+The picture is the finished database without its filler cells (``flow/layout_image.py``): standard cells in
+green, macros outlined.
+
 Before and after
 ----------------
 

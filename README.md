@@ -8,7 +8,7 @@ table emits API-order tokens to primitive reassembly. The block is implemented f
 the level `tpr`, with 20 SRAM macros. It ships in two revisions with one outline and one set of pins: the
 base revision `tpr` and the weighted-balancing revision `tpr_wb`, selected by `REVISION`.
 
-![placed layout, run 10](runs/img/tpr_run10.png)
+![routed layout of run 10, standard cells in green, filler cells left out](runs/img/tpr_run10_routed.png)
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, `design_review.rst`,
 `models.rst`, `verification.rst`). Runs are recorded in `runs/`.
