@@ -251,7 +251,9 @@ The ECO's route then ran in a session of its own and was killed by a segmentatio
 The router read the guides of every net from the database, not only those of the 191 nets whose wires the
 ECO had removed, and routed the whole block again over the wires already there. That is the cause of both the
 whole-block pass that run 09 measured and this crash. The next ECO keeps guides only on the nets that have no
-wire, or routes in the ECO's own session.
+wire. That change was tried on run 10's ECO database in a session of its own: the router then read 4,219
+guides on the 191 nets and had no marker at 10% of its first iteration, but held 19.6 GB, and was stopped
+there to leave memory for the sign-off beside it. ``flow/eco_route.tcl`` now clears those guides.
 
 Run 10 was therefore finished from its detailed-route database without the ECO (``build/tpr10n``, the
 finishing script and the GDS writer run by hand with the stage settings), and given to a whole

@@ -78,9 +78,10 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- The ECO's route (`flow/eco_route.tcl`) runs in a session of its own and routes every net again from the
-  guides stored in the database, over the wires already there (run 10: 1.9 million markers, then a crash at
-  29.6 GB). It must keep guides only on the nets whose wires the ECO removed.
+- The ECO's route (`flow/eco_route.tcl`) had routed every net again from the guides stored in the database,
+  over the wires already there (run 10: 1.9 million markers, then a crash at 29.6 GB). It now clears the
+  guides of every net that kept its wires; on run 10's ECO database that left 4,219 guides on 191 nets. The
+  router still sweeps the whole die (about 20 GB at four threads), and a whole ECO route has not been run.
 - Port registers: run 10 reached 64.7 ps at SS on global-route estimates (58.8 allowed). Run 12 clones the
   port-side clock gates and reads 37.1 ps at the tree stage; it is not yet routed or signed off.
 - Clock slew after cloning is held to 45.0 ps at SS on placement parasitics, with no margin on the worst net.
