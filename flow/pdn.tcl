@@ -16,8 +16,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 taps the rails at half the M6 pitch, because the 0.018 um rails lose the most between taps
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 # M8 carries the east band's current from the VDD feeds 20 to 30 um away. Straps under 0.5 um
@@ -51,10 +50,11 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros: M5 straps across their M4 supply pins and M6 straps above, reached by the core's M7
-# Each macro draws 7 to 10 mA a rail. Its M4 pins are 0.096 um wide, so the M5 straps cross them
-# every 1.152 um to keep the pins' own drop small.
+# Each macro draws 7 to 10 mA a rail, so its straps are about twice as dense as the core's. Straps at
+# 1.152 um took the M5 and M6 tracks over the macros that the cluster ports cross, and global routing
+# overflowed in the east band's channel (run 12).
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.152 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.304 -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.4
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
