@@ -221,8 +221,8 @@ of the block's current. Up to run 08 the ``VDD`` columns stood at x = 6.36, 60.3
 the dispatch queues, and 65% of the worst ``VDD`` drop accrued on M8 between the last column and the queues.
 On run 08's placement with the run 10 grid, the shifted array took the estimated worst drop from 4.46% to
 3.26% on ``VDD`` and from 2.93% to 3.00% on ``VSS``. On run 10's placement the same estimate gives 2.74% and
-2.63% with the run 10 grid, and 2.17% and 1.99% with the grid of run 12, which adds core M5 straps and narrow M9
-straps.
+2.63% with the run 10 grid, which the sign-off measured at 2.56% and 2.91%, and 2.48% and 2.45% once the narrow
+M9 straps are added.
 
 Points rather than whole straps are fed because feeding a strap along its length hides the strap's own drop.
 Drops at successive levels add, and the block is the only level below the bumps, so the whole static drop
@@ -251,10 +251,10 @@ The drop analysis adds the specification's power for each macro:
      - 1.2
      - 9.6
 
-On run 08 the drop was 9.8% on ``VDD`` and 11.9% on ``VSS``, worst at the cluster 5 dispatch-queue macro, which
-is over the budget and listed as open. The sign-off tool adds these figures to the macros' Liberty power, whose
-placeholder clock-pin energy alone gives each macro 2.4 to 4.7 mW, so the analysis carried 114.8 mW in the macros
-and 138 mW in all.
+The sign-off tool adds these figures to the macros' Liberty power, whose placeholder clock-pin energy alone
+gives each macro 2.4 to 4.7 mW, so its analysis is harsher than the specification. On run 10 it carried
+137.65 mW in all and measured 2.56% on ``VDD`` and 2.91% on ``VSS``, within the budget. Run 08, on the first
+grid and feed points, measured 9.8% and 11.9%.
 
 Views
 -----

@@ -461,19 +461,19 @@ tall east edge therefore loses a third of its best vertical layer, and that is w
 meet.
 
 The grid is M1 and M2 rails, M5 and M6 straps, M7 straps only on block-owned tracks, and M8 and M9 straps.
-The power pins are on M9. M5 pairs stand every 2.7 um and M6 pairs every 5.4 um, because the 0.018 um rails
-lose the most between M5 taps. Every macro has its own grid of M5 straps at 1.152 um across its 0.096 um M4
-supply pins and M6 straps at 2.7 um above them, reached by the core's M7. Single-track M7 pairs stand in every
-eighth gap between the top's tracks (1.536 um). M8 is 0.48 um straps at a 1.04 um pitch, the densest cover
-that the narrow-strap spacing allows, because M8 carries the current from the feed columns across the east
-band. M9 has a 2.0 um strap of each rail every 10.8 um on the feed points' columns and three pairs of 0.48 um
-straps between them. The straps cover 19.5% of the M5 track length, 16.5% of M6 and 8.0% of M7.
+The power pins are on M9. M5 and M6 pairs stand every 5.4 um. Every macro has its own grid of M5 straps at
+2.304 um across its M4 supply pins and M6 straps at 2.7 um above them, reached by the core's M7. Single-track
+M7 pairs stand in every eighth gap between the top's tracks (1.536 um). M8 is 0.48 um straps at a 1.04 um
+pitch, the densest cover that the narrow-strap spacing allows, because M8 carries the current from the feed
+columns across the east band. M9 has a 2.0 um strap of each rail every 10.8 um on the feed points' columns
+and three pairs of 0.48 um straps between them, which take no signal track. Denser M5 over the core (2.7 um)
+and the macros (1.152 um) lowered the estimated drop further, but the macros' straps took the M5 and M6
+tracks that the cluster ports' wires need over the east band, and global routing overflowed (run 12).
 
-On run 08's grid, 65% of the worst ``VDD`` drop accrued on M8 and 13% on its single-track M7 straps every
-28th gap. An own static analysis on run 10's placement, with run 08's instance powers, the sign-off's layer
-resistances and only the feed points as sources, gave 2.74% on ``VDD`` and 2.63% on ``VSS`` for the second
-grid and 2.17% and 1.99% for this one, with M8 and M9 carrying most of the rest. These are estimates on the
-typical-only SRAM views. Static drop is held within
+Run 10's grid, without the narrow M9 straps, measured 2.56% on ``VDD`` and 2.91% on ``VSS`` in the sign-off.
+An own static analysis on run 10's placement, with run 08's instance powers, the sign-off's layer resistances
+and only the feed points as sources, gives 2.74% and 2.63% for that grid and 2.48% and 2.45% with the narrow
+M9 straps. These figures rest on the typical-only SRAM views and are estimates. Static drop is held within
 3% of 0.63 V per rail at SS, with 1.5 mW per 128x64, 2 mW per 256x64 and 1.2 mW per 64x64 macro added. The
 block is the only level, so the whole 3% is its own.
 

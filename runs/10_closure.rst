@@ -266,54 +266,98 @@ database. That sign-off had not ended when this record was written. Its -14.3 ps
 The picture is the finished database without its filler cells (``flow/layout_image.py``): standard cells in
 green, macros outlined.
 
+Sign-off
+--------
+
+The whole ``signoff run`` on the database finished without the ECO took 64 minutes at ``-j 4``:
+
+.. code-block:: text
+
+   FAIL  slack        fail setup/func/SS: -0.014334 ns (at least 0), g_cluster[2].u_queue.stage_index[1]$_SDFFE_PP0P_/QN
+                      to g_cluster[2].u_port.cl_data[106]$_DFF_P_/D; 1 of 22231 endpoints miss
+   OPEN  electrical   fail slew/func/SS: 19 pins over; worst place7960/A 0.4245 ns (at most 0.32)
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.073245 ns (at most 0.0588), g_cluster[5].u_port.cl_valid$_SDFF_PN0_/CLK
+                      at 0.4506, mean 0.3774; 149 of 2138 port registers over
+                      fail slew/func/TT: 65.627 ps (at most 60), g_cluster[1].u_port.head_id[3]$_DFF_P_/CLK; 9 of 10333 pins over
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   Percentage drop  : 2.56 %   (VDD)
+   Percentage drop  : 2.91 %   (VSS)
+   SIGNOFF FAIL tpr (not signed off): 24 passed; failed: ir, slack, clocks, record; open: electrical
+
+The ``ir`` and ``record`` failures are pending rows under which nothing failed any more: hold, the drop on
+both rails and the record now pass. Setup and data slew are the misses that the ECO repairs on extracted
+parasitics. The port registers and the nine clock pins over 60 ps sit behind the cluster ports' clock gates,
+which run 12 redesigns. ``runs/signoff.csv`` was recorded from this run.
+
+The worst setup path at SS (``timing/func/SS/setup.rpt``, clock buffers left out) carries two hold
+buffers, 87 and 130 ps, which hold repair put on a path shared with a short one:
+
+.. code-block:: text
+
+   Startpoint: g_cluster[2].u_queue.stage_index[1]$_SDFFE_PP0P_
+   Endpoint: g_cluster[2].u_port.cl_data[106]$_DFF_P_
+        3    2.3015    0.0396    0.0739    0.4611 v g_cluster[2].u_queue.stage_index[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.9540    0.0309    0.0869    0.5481 v hold20549/Y (HB4xp67_ASAP7_75t_L)
+       24   20.8018    0.1366    0.0712    0.6382 ^ place8155/Y (BUFx2_ASAP7_75t_L)
+        1    4.9198    0.0829    0.1295    1.0323 v hold20756/Y (HB4xp67_ASAP7_75t_L)
+        3   17.7518    0.2273    0.1048    1.3235 ^ _66186_/Y (AO21x1_ASAP7_75t_L)
+                                           1.4729   data arrival time
+        1    1.4995    0.0273    0.0348    1.4561 ^ g_cluster[2].u_port.u_beat_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                                           1.4586   data required time
+                                          -0.0143   slack (VIOLATED)
+
+The worst hold paths at FF are +1.7 ps, from a queue staging register into its dispatch-queue macro, +3.2 ps
+and +3.7 ps (``timing/func/FF/hold.rpt``).
+
 Before and after
 ----------------
-
-Sign-off figures are run 08's. Run 10 figures are the flow's own, on estimated parasitics, and are not
-sign-off results.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Run 08 (sign-off)
-     - Run 10 (flow, estimated)
+     - Run 10 (sign-off, without the ECO)
    * - setup, worst at SS
      - +9.2 ps
-     - -3.7 ps after global-route repair, -14.3 ps routed and extracted
+     - -14.3 ps, 1 endpoint
    * - hold, worst at FF
      - -7.0 ps, 2 endpoints
-     - -3.9 ps after global-route repair, +1.7 ps routed and extracted
+     - +1.7 ps
    * - data slew over 320 ps
      - 132 pins at SS, 7 at TT, 6 at FF
-     - repaired to 240 ps at three corners; not measured extracted
+     - 19 at SS (424.5 ps worst), 4 at TT, 4 at FF
    * - capacitance
      - 0
-     - repaired with a 10% margin
+     - 0
    * - clock slew, worst at TT
      - 95.6 ps, 5 pins
-     - 46.6 ps on placement parasitics
+     - 65.6 ps, 9 pins
    * - port registers about the mean
-     - 60.2 ps at SS
-     - 64.8 ps at SS on placement parasitics (``check_port_clocks`` fails)
+     - 60.2 ps at SS, 1 register
+     - 73.2 ps at SS (149 registers), 66.4 at TT, 62.1 at FF
    * - IR drop ``VDD`` / ``VSS``
      - 9.78% / 11.86%
-     - 3.26% / 3.00% estimated on run 08's placement
-   * - DRC
+     - 2.56% / 2.91%
+   * - DRC, LVS
      - pass
-     - 0 router markers after detailed route (sign-off pending)
+     - pass
    * - hold buffers
      - 13,306
      - 9,462
    * - standard cells
      - 75,741
      - 72,197
-   * - cells and taps
-     - 10,306 um2
-     - 9,943 um2
+   * - cell area (sign-off)
+     - 10,306 um2 with taps
+     - 9,748.7 um2
    * - utilization
      - 51.6% in a core of 33,403 um2
-     - 52.2% in a core of 32,352 um2
+     - 52% in a core of 32,352 um2
+   * - power
+     - 138 mW
+     - 137.65 mW
 
 ``check_port_clocks`` was corrected in this run. It had counted only the ``in_``, ``cl_``, ``ord_`` and
 ``s_axil_`` registers and passed run 08 at 53.2 ps, where sign-off failed on a scan-chain end. It now counts

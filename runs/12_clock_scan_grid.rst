@@ -3,7 +3,7 @@ Run 12: cloned port clock gates, scan order by clock leaf, third grid
 
 Run 12 rebuilds the base from synthesis with three changes, each aimed at a class that run 10 left open:
 the port registers' clock, the hold buffers on scan hops, and the static drop. It ran in ``build/tpr12``
-beside run 10's ECO and reached global route at the end of the session. A first start from commit cc53b40 was
+beside run 10's ECO, and its global route failed with 81 overflows at the east band's macro channel. A first start from commit cc53b40 was
 stopped in global route once the clock-slew fix below was committed, and the run was started again from the
 tree at ddb7ae1.
 
@@ -141,10 +141,39 @@ The clones' enables fan out to several gates, so setup at SS read -238 ps before
 The port-register figure after the tree is 37.1 ps against the 35 ps aimed at for routing's drift; the limit
 is 58.8 ps. The worst clock net sits at exactly 45.0 ps, which leaves no margin below the stage's target.
 
+Global route
+------------
+
+The global route did not converge. After 100 extra iterations it stopped with 81 overflows and the stage
+failed, in 75 minutes:
+
+.. code-block:: text
+
+   M3              612408        290973           47.51%             0 /  1 /  8
+   M4              864543        197527           22.85%             1 /  0 /  1
+   M5              852687        286840           33.64%             0 /  2 / 27
+   M6              701557        131061           18.68%             1 /  0 / 36
+   M7              421445         50058           11.88%             0 /  1 /  9
+   Total          3837460       1095704           28.55%             2 /  4 / 81
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 68 congested gcells lie between x = 107 and 139 um, 65 of them in the channel between the two columns of
+dispatch-queue macros (x = 130 to 139 um), where the cluster ports' wires cross the east band to their pins.
+Over a macro only M5 and above are free, and the third grid put the macros' M5 straps at 1.152 um, each with
+its M5-to-M6 vias. That took vertical M5 and horizontal M6 over the macros and at the channel's mouths.
+After derating, the router's M5 resources fell from run 10's 922,985 to 852,687 and M3's from 634,433 to
+612,408. Run 10, with the macro straps at 2.304 um, routed with no overflow.
+
+Run 10's sign-off, which ended after this route, measured 2.56% on ``VDD`` and 2.91% on ``VSS`` with the
+second grid, so the denser M5 was not needed. The grid now returns to run 10's M5 on the core and the macros
+and keeps the narrow M9 straps, which take no signal track: on run 10's placement the own estimate gives
+2.48% and 2.45% (M8 42% and M9 19% of the worst ``VDD`` path; M7 35% and M1 28% of the worst ``VSS`` path).
+Run 13 starts from that grid with run 12's tree and scan order.
+
 Not run
 -------
 
-Run 12 had not finished global route when the session ended, so its congestion with the third grid's M5
-straps, its detailed route and its sign-off are still to come. ``check_port_clocks``, the scan shift and the
-grid's sign-off drop were not run on run 12's own databases; the port and slew figures above come from the
-tree stage's log and from trials of the same scripts on run 10's placement.
+Run 12 has no global-route database, so its detailed route and sign-off are still to come.
+``check_port_clocks``, the scan shift and the grid's sign-off drop were not run on run 12's own databases; the
+port and slew figures above come from the tree stage's log and from trials of the same scripts on run 10's
+placement.

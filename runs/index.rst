@@ -120,11 +120,11 @@ the figure was not taken.
      - 18,788 (58%)
    * - 12
      - cloned port clock gates, scan order, third grid
-     - global route (in progress)
+     - global route failed, 81 overflows
      - +7.4 (repair)
      - 0
      - +14.9
-     - --
+     - 81
      - --
      - 16,689 (52%)
 

@@ -15,45 +15,46 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, 
 
 ## Status
 
-Neither revision is **signed off**. The last whole `signoff run` of the base is that of run 08, which failed
-on hold, slew, clocks, static IR drop and record. Run 10 rebuilt the base with each of those classes fixed at
-its cause and a new outline, and routed it with no router marker (-14.3 ps at SS and +1.7 ps at FF, routed
-and extracted). Its ECO route crashed, because the router read every net's guides and routed the whole block
-again, so run 10 was finished without the ECO for a whole sign-off, whose result is not recorded here yet.
-Run 12 takes the base through the next designs of the clock tree (cloned port clock gates), the scan order
-(by clock leaf, after the tree) and the grid, and had reached global route. `tpr_wb` passes its RTL, bench,
-mutant and coverage checks, and its first flow run (run 11) reached global route in the base's outline with
-identical pins, at 58% utilization. Every miss is listed in `signoff/pending`.
+Neither revision is **signed off**. Run 10 rebuilt the base with each class of the run 08 sign-off fixed at
+its cause and a new outline, routed it with no marker, and was finished without its ECO after the ECO's route
+crashed. Its whole `signoff run` passes DRC, LVS, equivalence, hold, static IR drop (2.56% on `VDD`, 2.91%
+on `VSS`) and 24 checks in all, and fails on one setup endpoint (-14.3 ps at SS) and 19 data-slew pins that the
+ECO repairs, and on the port registers' clock (73.2 ps at SS) and nine clock pins at 65.6 ps at TT, all behind
+the cluster ports' clock gates. Run 12 redesigned those gates (cloned into leaf-sized groups) and the scan
+order; its denser grid overflowed global routing, and run 13 takes the same tree with run 10's grid and
+narrow M9 straps. `tpr_wb` passes its RTL, bench, mutant and coverage checks, and its first flow run (run 11)
+reached global route in the base's outline with identical pins, at 58% utilization. Every miss is listed in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures rest on the SRAM macros' typical-only views and are estimates. "Run" names the record in `runs/`;
-the commit is the one that holds its record. Sign-off figures are from `signoff run`; run 10 figures come from the
-flow's own reports on estimated parasitics unless marked.
+the commit is the one that holds its record. Sign-off figures are from `signoff run`; other figures come from the flow's own reports on estimated
+parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run, commit |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +9.2 ps at SS (sign-off, run 08); -14.3 ps at SS routed and extracted, before the ECO (run 10) | -15.9 ps at SS after global-route repair (run 11) | 08, 10, 11 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | -7.0 ps at FF on two SRAM pins (sign-off, run 08); +1.7 ps at FF routed and extracted, before the ECO (run 10) | +12.2 ps at FF after global-route repair (run 11) | 08, 10, 11 |
-| Slew, capacitance | Liberty's limits | 132 pins over 320 ps at SS (sign-off, run 08); repaired with 25% and 10% margins at SS, TT and FF in run 10 | not run | 08, 10 |
-| Clock slew | 60 ps at TT | 95.6 ps on 5 pins (sign-off, run 08); 46.6 ps at TT on placement parasitics (run 10); 45.0 ps at SS at the tree stage (run 12) | not run | 08, 10, 12 |
-| Port registers about the mean arrival | within 58.8 ps | 60.2 ps (sign-off, run 08); 64.7 ps at SS after global route, `check_port_clocks` (run 10); 37.1 ps at SS at the tree stage (run 12) | not run | 08, 10, 12 |
-| Static IR drop | <= 3% per rail at SS | 9.8% VDD, 11.9% VSS (sign-off, run 08); 2.74% and 2.63% estimated on run 10's placement with its grid, 2.17% and 1.99% with run 12's grid | not run | 08, 10, 12 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | -14.3 ps at SS on 1 of 22,231 endpoints (sign-off, run 10, without the ECO) | -15.9 ps at SS after global-route repair (run 11) | 10, 11 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +1.7 ps at FF (sign-off, run 10) | +12.2 ps at FF after global-route repair (run 11) | 10, 11 |
+| Slew, capacitance | Liberty's limits | 19 pins over 320 ps at SS (424.5 ps worst), 4 at TT and FF; capacitance passes (sign-off, run 10, without the ECO) | not run | 10 |
+| Clock slew | 60 ps at TT | 65.6 ps on 9 pins (sign-off, run 10); 45.0 ps at SS at the tree stage (run 12) | not run | 10, 12 |
+| Port registers about the mean arrival | within 58.8 ps | 73.2 ps at SS, 66.4 at TT, 62.1 at FF (sign-off and `check_port_clocks`, run 10); 37.1 ps at SS at the tree stage (run 12) | not run | 10, 12 |
+| Static IR drop | <= 3% per rail at SS | 2.56% VDD, 2.91% VSS (sign-off, run 10); 2.48% and 2.45% estimated on run 10's placement with the narrow M9 straps | not run | 10 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52.2% after global-route repair (run 10) | 58% after hold repair (run 11) | 10, 11 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 52.2% (`check_cells`, run 10 final) | 58% after global-route repair (run 11) | 10, 11 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
-| Scan | 16 chains within 5%, shift through every chain | 16 chains, flush through all 16 on run 08's netlist | not run | 08 |
-| Four-state control outputs after reset | none unknown | none (run 08) | not run | 08 |
-| SLVT share | <= 28% of cells | 1.9% (run 10, global route) | 2.8% synthesized | 10 |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no routed shape on a top track (run 08; run 10's route reports its shapes clear of the 842 obstructions) | not run | 08, 10 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 08) | not run | 08 |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains shift through (run 10's final netlist); run 12 orders them by clock leaf after the tree | not run | 10, 12 |
+| Four-state control outputs after reset | none unknown | none (run 10) | not run | 10 |
+| SLVT share | <= 28% of cells | 2.0% (run 10, final) | 2.8% synthesized | 10 |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 10) | not run | 10 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 10) | not run | 10 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run 08) | not run | 08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run 10: slack, clocks; electrical open) | not run | 10 |
 
 ## Outline and RTL freeze
 
@@ -82,12 +83,13 @@ it will sit above 54% in this outline.
   over the wires already there (run 10: 1.9 million markers, then a crash at 29.6 GB). It now clears the
   guides of every net that kept its wires; on run 10's ECO database that left 4,219 guides on 191 nets. The
   router still sweeps the whole die (about 20 GB at four threads), and a whole ECO route has not been run.
-- Port registers: run 10 reached 64.7 ps at SS on global-route estimates (58.8 allowed). Run 12 clones the
-  port-side clock gates and reads 37.1 ps at the tree stage; it is not yet routed or signed off.
+- Port registers: 73.2 ps at SS in run 10's sign-off (58.8 allowed). Run 12 clones the port-side clock gates
+  and reads 37.1 ps at the tree stage; it is not yet routed or signed off.
 - Clock slew after cloning is held to 45.0 ps at SS on placement parasitics, with no margin on the worst net.
-- Static IR drop: the third grid estimates 2.17% on `VDD` and 1.99% on `VSS` on run 10's placement (2.74% and
-  2.63% with run 10's grid). No sign-off has measured either grid yet. The sign-off counts each macro at the
-  fakeram views' placeholder clock power plus the specification's figure.
+- Static IR drop passes (run 10) with 0.09 points of margin on `VSS`; the narrow M9 straps of run 13 add
+  an estimated 0.2 to 0.3 points.
+- Setup and data slew: one endpoint at -14.3 ps and 19 pins over 320 ps at SS remain for the ECO, whose route
+  has not run whole since its fix. The worst setup path carries two hold buffers of 87 and 130 ps.
 - Hold: run 12 holds 6,168 hold buffers after hold repair, against 8,757 in run 10, now that the chains are
   stitched by clock leaf after the tree.
 - `tpr_wb` adds 19.4% of cell area after hold repair (23.9% at synthesis) against the 8% that sized the
