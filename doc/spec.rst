@@ -254,11 +254,17 @@ is the worst alignment.
 The tree is built for ``clk`` with clock wire RC set to M5 and the SRAM clock pins taken off. Each SRAM clock
 pin is then driven by a leaf buffer of its own, placed at the pin and fed from the free-register branch whose
 driver is nearest, so the macro is clocked with its registers and never behind a clock gate. A register that
-the tree builder leaves on a branch net gets a leaf buffer of its own. The registers on port paths, scan chain
-ends included, are balanced as a group within 30 ps of the mean arrival of all registers at SS: late leaves
-get stronger clock gates and leaf buffers, and early leaves get a buffer ahead of their port registers. Every
-clock net is held to 45 ps of slew at SS on placement parasitics, which leaves room for the routed wires
-against the 60 ps allowed at TT.
+the tree builder leaves on a branch net gets a leaf buffer of its own.
+
+Every clock gate that clocks a port register, the AXI4-Lite gate aside, is cloned before the tree into groups
+of at most 12 registers, each clone placed amid its group, so that no buffer sits below it. Once the tree
+stands, each clone moves to the ungated clock net within 40 um whose arrival puts its registers nearest the
+mean arrival of all registers at SS. A tap that would take its net over the slew target is undone after its
+driver reaches the strongest size. The registers on port paths, scan chain ends included, are then balanced
+as a group within 30 ps of the mean at SS by stronger gates and leaf buffers. Every clock net is held to
+45 ps of slew at SS on placement parasitics, which leaves room for the routed wires against the 60 ps allowed
+at TT. Without the clones, run 10's sign-off measured a port register 73.2 ps from the mean at SS, because a
+gate with its own subtree sat at the end of the register tree.
 
 Timing budget
 ~~~~~~~~~~~~~
