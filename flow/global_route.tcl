@@ -93,12 +93,16 @@ proc stray_clock_nets {title} {
   return $stray
 }
 
+# The new nets leave the parasitics estimator with nets marked invalid, which the next repair refuses
+# (EST-0104) until parasitics are estimated from placement once; the caller then estimates them from the
+# global routes again.
 proc reroute_stray_clock_nets {title} {
   set block [design_block]
+  set rerouted 0
   for {set round 1} {$round <= 2} {incr round} {
     set stray [stray_clock_nets "$title, round $round"]
     if {[llength $stray] == 0} {
-      return
+      break
     }
     global_route -start_incremental
     foreach item $stray {
@@ -124,8 +128,12 @@ proc reroute_stray_clock_nets {title} {
       $fresh rename $name
     }
     global_route -end_incremental -verbose
+    set rerouted 1
   }
-  stray_clock_nets "$title, after rerouting"
+  if {$rerouted} {
+    stray_clock_nets "$title, after rerouting"
+    estimate_parasitics -placement
+  }
 }
 
 pin_access
