@@ -37,17 +37,13 @@ CLOCK_STRAY_REACH ?= 10
 ROUTE_ITERATIONS ?= 64
 # The router holds about 27 GB whatever its thread count, so it runs with nothing else beside it.
 ROUTE_THREADS ?= 12
-# The ECO's route segfaulted on eight threads after reading its guides (run 09) and passed that point on
-# four (run 10).
-ECO_ROUTE_THREADS ?= 4
 # detailed routing took just over three hours on eight threads of a slower host
 ROUTE_TIMEOUT ?= 21600
 
-# ECO on the routed database, timed on its extracted wires; markers that outlived the full route's
-# iterations are not cleared by more, so the ECO's own route stops sooner
+# ECO on the routed database, timed on its extracted wires, and routed again whole from the guides with
+# the detailed route's settings and threads
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 10
-ECO_ROUTE_ITERATIONS ?= 20
 
 # finishing and views
 FILL_CELLS ?= $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -61,7 +57,7 @@ GDS_CELLS ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_WIRE_LENGTH CTS_BALANCE_TOLERANCE \
   CTS_TAP_REACH CTS_TAP_TOLERANCE CTS_TAP_FANOUT CTS_DRIVE_BUFFERS CTS_MAX_SLEW CTS_PORT_TOLERANCE \
-  SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_DERATE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ITERATIONS ROUTING_ADJUSTMENTS CLOCK_STRAY_REACH ROUTE_ITERATIONS FILL_CELLS CORNERS
+  SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_DERATE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTING_ADJUSTMENTS CLOCK_STRAY_REACH ROUTE_ITERATIONS FILL_CELLS CORNERS
 
 CTS_SETTINGS := CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS=$(CTS_BUFFERS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
   CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MAX_WIRE_LENGTH=$(CTS_MAX_WIRE_LENGTH) \
@@ -74,7 +70,6 @@ ROUTE_SETTINGS := ROUTING_ADJUSTMENTS=$(ROUTING_ADJUSTMENTS) CLOCK_STRAY_REACH=$
 DETAIL_ROUTE_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN) \
   CAP_MARGIN=$(CAP_MARGIN)
-ECO_ROUTE_SETTINGS := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 FINISH_SETTINGS := FILL_CELLS=$(FILL_CELLS) CORNERS=$(SIGNOFF_CORNERS)
 BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha scan_order.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha eco_route.sha finish.sha gds.sha views.sha)
 
@@ -99,7 +94,7 @@ $(STAMPS)/repair_hold.sha: private SETTINGS += $(HOLD_SETTINGS)
 $(STAMPS)/global_route.sha: private SETTINGS += $(ROUTE_SETTINGS)
 $(STAMPS)/detail_route.sha: private SETTINGS += $(DETAIL_ROUTE_SETTINGS)
 $(STAMPS)/eco.sha: private SETTINGS += $(ECO_SETTINGS)
-$(STAMPS)/eco_route.sha: private SETTINGS += $(ECO_ROUTE_SETTINGS)
+$(STAMPS)/eco_route.sha: private SETTINGS += $(DETAIL_ROUTE_SETTINGS)
 $(STAMPS)/finish.sha: private SETTINGS += $(FINISH_SETTINGS)
 
 $(STAMPS)/cts.sha: flow/cts.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_place.odb $(FUNC_SDC) FORCE
@@ -132,7 +127,7 @@ $(BUILD)/global_route.odb: private CORNERS = $(SIGNOFF_CORNERS)
 $(BUILD)/global_route.odb: $(STAMPS)/global_route.sha
 	$(call openroad_stage,global_route,$(BUILD)/repair_hold.odb)
 
-$(STAMPS)/detail_route.sha: flow/detail_route.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/global_route.odb FORCE
+$(STAMPS)/detail_route.sha: flow/detail_route.tcl flow/routing.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/global_route.odb FORCE
 	$(call stamp,$(SETTINGS))
 $(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/detail_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
@@ -145,9 +140,9 @@ $(STAMPS)/eco.sha: flow/eco.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,eco,$(BUILD)/detail_route.odb)
 
-$(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb FORCE
+$(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/routing.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb FORCE
 	$(call stamp,$(SETTINGS))
-$(BUILD)/eco_route.odb: private THREADS = $(ECO_ROUTE_THREADS)
+$(BUILD)/eco_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/eco_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call openroad_stage,eco_route,$(BUILD)/eco.odb)

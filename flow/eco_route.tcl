@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $::env(IN_DB)
 
 # An ECO with nothing to repair leaves every wire in place, and the router, which always makes a pass
-# over the whole block (over an hour here), is then skipped.
+# over the whole block, is then skipped.
 if {[design_is_routed]} {
   puts "eco: every net is still routed, nothing to route"
   report_design_area
@@ -13,29 +13,31 @@ if {[design_is_routed]} {
   exit
 }
 
-# The router routes every net that has guides, and the database keeps the guides of every net, so those of
-# nets that kept their wires are cleared. Without this it routed the whole block again over its own wires
-# (run 10: 728,238 guides, 1.9 million markers, then a crash at 29.6 GB).
-set guided 0
-foreach net [[design_block] getNets] {
+# The router has no incremental mode. Run 10 left the wires in place with every net's guides, and the
+# router routed the whole block again over its own wires (1.9 million markers, then a crash at 29.6 GB);
+# run 14 cleared the guides of the nets that kept their wires, and the router crashed after 67 minutes at
+# 31 GB with 289 nets to route (exit 139). So every wire is taken out and the whole block is routed again
+# from its guides: the global routes of the untouched nets, whose pins the ECO left in place, and the
+# incremental global routes of the ECO's nets.
+set block [design_block]
+set destroyed 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } elseif {[llength [$net getGuides]] > 0} {
-    incr guided
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
   }
 }
-if {$guided == 0} {
-  fail "no net without a wire has guides to route"
+if {[llength $unguided] > 0} {
+  fail "[llength $unguided] nets have no guides to route from, first [lindex $unguided 0]"
 }
-puts "eco: $guided nets to route"
+puts "eco: wires of $destroyed nets taken out, every net routed again from its guides"
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-if {![design_is_routed -verbose]} {
-  fail "nets left unrouted after the ECO"
-}
-if {[check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt]} {
-  puts "eco: antenna violations remain after the ECO"
-}
-report_design_area
-write_stage
+set route_stage eco_route
+source [file join [file dirname [info script]] routing.tcl]
