@@ -127,6 +127,24 @@ the figure was not taken.
      - 81
      - --
      - 16,689 (52%)
+   * - 13
+     - run 12's tree and scan order, run 10's grid with narrow M9 straps
+     - stopped in global route at a session's end; its databases were lost with the host
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 14
+     - as run 13, rebuilt from an empty build folder
+     - detailed route; ECO route crashed; sign-off without the ECO
+     - -2.2 (routed, extracted)
+     - -2.3
+     - +1.8 (functional), -1.4 in shift mode
+     - 0
+     - 0 router markers
+     - 16,873 (52%)
 
 Records
 -------
@@ -145,3 +163,4 @@ Records
    10_closure
    11_wb_first_pass
    12_clock_scan_grid
+   14_rebuild
