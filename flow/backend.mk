@@ -42,7 +42,9 @@ ROUTE_TIMEOUT ?= 21600
 
 # ECO on the routed database, timed on its extracted wires, and routed again whole from the guides with
 # the detailed route's settings and threads
-ECO_SETUP_MARGIN ?= 0
+# The ECO route routes every net again, which moves each path's slack by a few ps, so setup is repaired
+# with a margin.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 
 # finishing and views
@@ -71,9 +73,9 @@ DETAIL_ROUTE_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN) \
   CAP_MARGIN=$(CAP_MARGIN)
 FINISH_SETTINGS := FILL_CELLS=$(FILL_CELLS) CORNERS=$(SIGNOFF_CORNERS)
-BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha scan_order.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha eco_route.sha finish.sha gds.sha views.sha)
+BACKEND_STAMPS := $(addprefix $(STAMPS)/,cts.sha scan_order.sha repair.sha repair_hold.sha global_route.sha detail_route.sha eco.sha eco_hold.sha eco_route.sha finish.sha gds.sha views.sha)
 
-.PHONY: cts scan_order repair repair_hold global_route detail_route route eco eco_route finish gds views clean_backend
+.PHONY: cts scan_order repair repair_hold global_route detail_route route eco eco_hold eco_route finish gds views clean_backend
 
 cts: $(BUILD)/cts.odb
 scan_order: $(BUILD)/scan_order.odb
@@ -83,6 +85,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 route: detail_route
 eco: $(BUILD)/eco.odb
+eco_hold: $(BUILD)/eco_hold.odb
 eco_route: $(BUILD)/eco_route.odb
 finish: $(FINAL).odb
 gds: $(FINAL).gds
@@ -94,6 +97,7 @@ $(STAMPS)/repair_hold.sha: private SETTINGS += $(HOLD_SETTINGS)
 $(STAMPS)/global_route.sha: private SETTINGS += $(ROUTE_SETTINGS)
 $(STAMPS)/detail_route.sha: private SETTINGS += $(DETAIL_ROUTE_SETTINGS)
 $(STAMPS)/eco.sha: private SETTINGS += $(ECO_SETTINGS)
+$(STAMPS)/eco_hold.sha: private SETTINGS += $(ECO_SETTINGS) HOLD_CORNER=$(HOLD_CORNER)
 $(STAMPS)/eco_route.sha: private SETTINGS += $(DETAIL_ROUTE_SETTINGS)
 $(STAMPS)/finish.sha: private SETTINGS += $(FINISH_SETTINGS)
 
@@ -135,17 +139,24 @@ $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route,$(BUILD)/global_route.odb)
 
 # the last setup and hold misses, repaired on the routed database and routed again incrementally
-$(STAMPS)/eco.sha: flow/eco.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb $(FUNC_SDC) FORCE
+$(STAMPS)/eco.sha: flow/eco.tcl flow/eco_cells.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb $(FUNC_SDC) FORCE
 	$(call stamp,$(SETTINGS))
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,eco,$(BUILD)/detail_route.odb)
 
-$(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/routing.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb FORCE
+# hold again at the fast corner alone, generated clocks and the shift mode's port budgets included
+$(STAMPS)/eco_hold.sha: flow/eco_hold.tcl flow/eco_cells.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb $(FUNC_SDC) FORCE
+	$(call stamp,$(SETTINGS))
+$(BUILD)/eco_hold.odb: private CORNERS = $(HOLD_CORNER)
+$(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold.sha
+	$(call openroad_stage,eco_hold,$(BUILD)/eco.odb)
+
+$(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/routing.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_hold.odb FORCE
 	$(call stamp,$(SETTINGS))
 $(BUILD)/eco_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/eco_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
-	$(call openroad_stage,eco_route,$(BUILD)/eco.odb)
+	$(call openroad_stage,eco_route,$(BUILD)/eco_hold.odb)
 
 # final database with its DEF, netlist, parasitics and constraints beside it
 $(STAMPS)/finish.sha: flow/finish.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_route.odb $(FUNC_SDC) FORCE
