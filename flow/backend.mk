@@ -46,6 +46,8 @@ ROUTE_TIMEOUT ?= 21600
 # with a margin.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
+# The ECO's hold pass holds the slow corner beside the fast one, so that its buffers leave setup in place.
+ECO_HOLD_CORNERS ?= slow fast
 
 # finishing and views
 FILL_CELLS ?= $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -97,7 +99,7 @@ $(STAMPS)/repair_hold.sha: private SETTINGS += $(HOLD_SETTINGS)
 $(STAMPS)/global_route.sha: private SETTINGS += $(ROUTE_SETTINGS)
 $(STAMPS)/detail_route.sha: private SETTINGS += $(DETAIL_ROUTE_SETTINGS)
 $(STAMPS)/eco.sha: private SETTINGS += $(ECO_SETTINGS)
-$(STAMPS)/eco_hold.sha: private SETTINGS += $(ECO_SETTINGS) HOLD_CORNER=$(HOLD_CORNER)
+$(STAMPS)/eco_hold.sha: private SETTINGS += $(ECO_SETTINGS) CORNERS=$(ECO_HOLD_CORNERS)
 $(STAMPS)/eco_route.sha: private SETTINGS += $(DETAIL_ROUTE_SETTINGS)
 $(STAMPS)/finish.sha: private SETTINGS += $(FINISH_SETTINGS)
 
@@ -144,10 +146,10 @@ $(STAMPS)/eco.sha: flow/eco.tcl flow/eco_cells.tcl flow/corners.tcl flow/setup.t
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,eco,$(BUILD)/detail_route.odb)
 
-# hold again at the fast corner alone, generated clocks and the shift mode's port budgets included
+# hold again, generated clocks and the shift mode's port budgets included
 $(STAMPS)/eco_hold.sha: flow/eco_hold.tcl flow/eco_cells.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb $(FUNC_SDC) FORCE
 	$(call stamp,$(SETTINGS))
-$(BUILD)/eco_hold.odb: private CORNERS = $(HOLD_CORNER)
+$(BUILD)/eco_hold.odb: private CORNERS = $(ECO_HOLD_CORNERS)
 $(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold.sha
 	$(call openroad_stage,eco_hold,$(BUILD)/eco.odb)
 

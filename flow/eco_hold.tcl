@@ -1,12 +1,15 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_cells.tcl]
 
-# Hold on the routed database at the fast corner alone, where generated clocks are timed right, with the
-# shift mode's port budgets beside the functional ones. The ECO's own session holds two corners and so
-# leaves hold on generated clocks out, and no session of the flow timed the shift mode's budgets: every
-# data port at 0 ps of hold from the mean clock arrival at the registers, the AXI4-Lite ports included,
-# which the functional mode times on axi_clk. Run 14's sign-off missed hold in shift mode at FF by 1.4 ps
-# from s_axil_aresetn to axil_rst_n. The added budgets constrain hold only.
+# Hold on the routed database again, with hold on generated clocks and the shift mode's port budgets beside
+# the functional ones. The ECO's own session leaves hold on generated clocks out, and no session of the
+# flow timed the shift mode's budgets: every data port at 0 ps of hold from the mean clock arrival at the
+# registers, the AXI4-Lite ports included, which the functional mode times on axi_clk. Run 14's sign-off
+# missed hold in shift mode at FF by 1.4 ps from s_axil_aresetn to axil_rst_n. The added budgets constrain
+# hold only. The slow corner is held too, so that the hold buffers leave setup in place; with two corners a
+# generated clock takes the slow latency up to its gate at the fast corner too, so this pass repairs some
+# hold misses that the sign-off, one corner at a time, does not see. On run 14's ECO database it read
+# -131.3 ps at FF before and +10.0 ps after, with 26 hold buffers, and setup at SS went from +7.5 to +5.3 ps.
 read_db $::env(IN_DB)
 set_wire_parasitics
 set_dont_use $dont_use
