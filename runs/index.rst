@@ -145,6 +145,24 @@ the figure was not taken.
      - 0
      - 0 router markers
      - 16,873 (52%)
+   * - 15
+     - as run 14, stray clock routes routed again, ECO hold pass, whole ECO route
+     - ECO route (running)
+     - +9.9 (ECO hold pass, on the ECO's extraction)
+     - 0
+     - +10.1
+     - 0
+     - 0 router markers (detailed route)
+     - 16,849 (52%)
+   * - 16
+     - ``tpr_wb``, base outline and pins, current scripts
+     - global route
+     - -2.6 (global route)
+     - -2.6
+     - +14.5
+     - 0
+     - --
+     - 18,682 (58%)
 
 Records
 -------
@@ -164,3 +182,5 @@ Records
    11_wb_first_pass
    12_clock_scan_grid
    14_rebuild
+   15_closure
+   16_wb_global_route

@@ -15,16 +15,17 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, 
 
 ## Status
 
-Neither revision is **signed off**. Run 10 rebuilt the base with each class of the run 08 sign-off fixed at
-its cause and a new outline, routed it with no marker, and was finished without its ECO after the ECO's route
-crashed. Its whole `signoff run` passes DRC, LVS, equivalence, hold, static IR drop (2.56% on `VDD`, 2.91%
-on `VSS`) and 24 checks in all, and fails on one setup endpoint (-14.3 ps at SS) and 19 data-slew pins that the
-ECO repairs, and on the port registers' clock (73.2 ps at SS) and nine clock pins at 65.6 ps at TT, all behind
-the cluster ports' clock gates. Run 12 redesigned those gates (cloned into leaf-sized groups) and the scan
-order; its denser grid overflowed global routing, and run 13 takes the same tree with run 10's grid and
-narrow M9 straps. `tpr_wb` passes its RTL, bench, mutant and coverage checks, and its first flow run (run 11)
-reached global route in the base's outline with identical pins, at 58% utilization. Every miss is listed in
-`signoff/pending`.
+Neither revision is **signed off**. Run 14 rebuilt the base from an empty build folder and routed it with no
+marker in 68 minutes; its sign-off without the ECO (the ECO route crashed again) passes DRC, LVS,
+equivalence, static IR drop (2.26% on `VDD`, 2.73% on `VSS`) and 22 checks more, and fails setup by 2.2 ps,
+14 slew pins, one capacitance pin and one shift-mode hold endpoint (-1.4 ps). Its port registers read 102.7 ps
+at SS and seven clock pins 63.6 ps at TT, because the global route had taken ten clock nets far off their
+way. Run 15 routes such nets again, adds an ECO hold pass for generated clocks and the shift mode's port
+budgets, and routes the whole block again after the ECO; its routed port registers read 55.9 ps at SS
+(58.8 allowed, own check on the ECO's extraction), and its ECO route and sign-off are still to come.
+`tpr_wb` passes its RTL, bench, mutant and coverage checks, and run 16 took it through global route with the
+current scripts in the base's outline and pins (0 overflow, -2.6 ps at SS on one endpoint, 58%); it has not
+been routed in detail. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -34,16 +35,16 @@ parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run, commit |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | -14.3 ps at SS on 1 of 22,231 endpoints (sign-off, run 10, without the ECO) | -15.9 ps at SS after global-route repair (run 11) | 10, 11 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +1.7 ps at FF (sign-off, run 10) | +12.2 ps at FF after global-route repair (run 11) | 10, 11 |
-| Slew, capacitance | Liberty's limits | 19 pins over 320 ps at SS (424.5 ps worst), 4 at TT and FF; capacitance passes (sign-off, run 10, without the ECO) | not run | 10 |
-| Clock slew | 60 ps at TT | 65.6 ps on 9 pins (sign-off, run 10); 45.0 ps at SS at the tree stage (run 12) | not run | 10, 12 |
-| Port registers about the mean arrival | within 58.8 ps | 73.2 ps at SS, 66.4 at TT, 62.1 at FF (sign-off and `check_port_clocks`, run 10); 37.1 ps at SS at the tree stage (run 12) | not run | 10, 12 |
-| Static IR drop | <= 3% per rail at SS | 2.56% VDD, 2.91% VSS (sign-off, run 10); 2.48% and 2.45% estimated on run 10's placement with the narrow M9 straps | not run | 10 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | -2.2 ps at SS on 2 of 22,511 endpoints (sign-off, run 14, without the ECO); +9.9 ps after run 15's ECO on its extraction, before its route | -2.6 ps at SS after global-route repair (run 16) | 14, 15, 16 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | -1.4 ps at FF in shift mode on 1 endpoint, functional passes (sign-off, run 14); +10.1 ps after run 15's ECO hold pass | +14.5 ps at FF after global-route repair (run 16) | 14, 15, 16 |
+| Slew, capacitance | Liberty's limits | 14 pins over 320 ps at SS (720 ps worst), 6 at TT, 3 at FF; 1 capacitance pin (sign-off, run 14, without the ECO) | not run | 14 |
+| Clock slew | 60 ps at TT | 63.6 ps on 7 pins (sign-off, run 14) | not run | 14 |
+| Port registers about the mean arrival | within 58.8 ps | 102.7 ps at SS (sign-off, run 14); 55.9 ps at SS, 39.1 at FF on run 15's routed database (`check_port_clocks`) | 45.7 ps at SS on global-route estimates (run 16) | 14, 15, 16 |
+| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.73% VSS (sign-off, run 14) | not run | 14 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52.2% (`check_cells`, run 10 final) | 58% after global-route repair (run 11) | 10, 11 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 52% after the ECO hold pass (run 15); 52.2% (`check_cells`, run 10 final) | 58% after global-route repair (run 16) | 10, 15, 16 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
@@ -51,10 +52,10 @@ parasitics, as marked.
 | Four-state control outputs after reset | none unknown | none (run 10) | not run | 10 |
 | SLVT share | <= 28% of cells | 2.0% (run 10, final) | 2.8% synthesized | 10 |
 | Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 10) | not run | 10 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 10) | not run | 10 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 14) | not run | 14 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run 10: slack, clocks; electrical open) | not run | 10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run 14 without the ECO: slack, electrical, record; clocks open) | not run | 14 |
 
 ## Outline and RTL freeze
 
@@ -79,24 +80,20 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- The ECO's route (`flow/eco_route.tcl`) had routed every net again from the guides stored in the database,
-  over the wires already there (run 10: 1.9 million markers, then a crash at 29.6 GB). It now clears the
-  guides of every net that kept its wires; on run 10's ECO database that left 4,219 guides on 191 nets. The
-  router still sweeps the whole die (about 20 GB at four threads), and a whole ECO route has not been run.
-- Port registers: 73.2 ps at SS in run 10's sign-off (58.8 allowed). Run 12 clones the port-side clock gates
-  and reads 37.1 ps at the tree stage; it is not yet routed or signed off.
-- Clock slew after cloning is held to 45.0 ps at SS on placement parasitics, with no margin on the worst net.
-- Static IR drop passes (run 10) with 0.09 points of margin on `VSS`; the narrow M9 straps of run 13 add
-  an estimated 0.2 to 0.3 points.
-- Setup and data slew: one endpoint at -14.3 ps and 19 pins over 320 ps at SS remain for the ECO, whose route
-  has not run whole since its fix. The worst setup path carries two hold buffers of 87 and 130 ps.
-- Hold: run 12 holds 6,168 hold buffers after hold repair, against 8,757 in run 10, now that the chains are
-  stitched by clock leaf after the tree.
+- Run 15's ECO route, finish, GDS and whole sign-off. The ECO route now routes the whole block again from
+  its guides (about as long as the detailed route, 30 GB on twelve threads): each of three ways of routing
+  only the ECO's nets crashed or went wrong (runs 09, 10 and 14).
+- Port registers: 55.9 ps at SS on run 15's routed database, 2.9 ps inside the limit. The latest registers sit
+  behind cloned gates that keep two buffer levels of their own.
+- Shift-mode hold: no stage before the ECO times the shift mode's port budgets; the ECO hold pass does, at two
+  corners, and so also repairs some generated-clock hold misses that the sign-off does not see.
+- Static IR drop passes (run 14) with 0.27 points of margin on `VSS`.
 - `tpr_wb` adds 19.4% of cell area after hold repair (23.9% at synthesis) against the 8% that sized the
-  outline, so it sits at 58% and not 54%. It has not been routed in detail, and takes run 12's changes next.
+  outline, so it sits at 58% and not 54%. It has not been routed in detail; one route at a time fits the
+  machine.
 - The views (`make views`) were built and read back only on run 08's database; no check reads the Liberty,
   SPEF or SDC views.
-- Release 1.0 is not stated: neither revision has a GDS from the current scripts.
+- Release 1.0 is not stated: neither revision has a signed-off GDS from the current scripts.
 
 ## Tools
 
@@ -119,4 +116,4 @@ it.
 | `make own-checks`, `make own-checks-negative` | the project's own checks on the latest database, and each of them on broken inputs |
 
 `build/` is not committed. Each stage is rerun only when the content of its inputs or settings changes.
-Detailed routing runs on twelve threads and held up to 29 GB in run 10, so nothing else heavy should run beside it.
+Detailed routing and the ECO route run on twelve threads and hold up to 31 GB (runs 14 and 15), so nothing else heavy should run beside them.
