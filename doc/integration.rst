@@ -6,11 +6,11 @@ the base revision ``tpr`` and the weighted-balancing revision ``tpr_wb``, which 
 pins and the same cell name ``tpr``, so either can be dropped into the same slot. The behaviour at the ports is
 given in the interface document, and the plan behind the figures below in the specification.
 
-Neither revision is signed off yet. The figures from layout in these notes come from run 08, the latest whole
-sign-off of the base revision, and rest on the SRAM macros' typical-only views, so they are estimates. Its open
-items stand in the sign-off pending list. Run 10 derived the outline again, 161.568 x 210.060 um in place of
-run 08's 164.16 x 213.30 um, and the pins and outline given here are run 10's. ``tpr_wb`` has reached hold
-repair in this outline (run 11).
+The base revision's figures from layout in these notes come from run 15's whole sign-off, and rest on the SRAM
+macros' typical-only views, so they are estimates. Older figures name their run. Run 10 derived the outline
+again, 161.568 x 210.060 um in place of run 08's 164.16 x 213.30 um, and the pins and outline given here are
+run 10's, which every later run of both revisions keeps. ``tpr_wb`` has reached global route in this outline
+with the current scripts (run 16) and is not signed off; its open items stand in the sign-off pending list.
 
 Placement
 ---------
@@ -253,8 +253,9 @@ The drop analysis adds the specification's power for each macro:
 
 The sign-off tool adds these figures to the macros' Liberty power, whose placeholder clock-pin energy alone
 gives each macro 2.4 to 4.7 mW, so its analysis is harsher than the specification. On run 10 it carried
-137.65 mW in all and measured 2.56% on ``VDD`` and 2.91% on ``VSS``, within the budget. Run 08, on the first
-grid and feed points, measured 9.8% and 11.9%.
+137.65 mW in all and measured 2.56% on ``VDD`` and 2.91% on ``VSS``, within the budget; on run 15, with the
+narrow M9 straps, it carried 139.83 mW and measured 2.26% and 2.72%. Run 08, on the first grid and feed
+points, measured 9.8% and 11.9%.
 
 Views
 -----
@@ -310,7 +311,9 @@ line for line, apart from the date. The two SDC files source the sign-off tool's
 clock arrival, so they read only where that file is installed. ``VDD`` and ``VSS`` appear in the timing models
 as input pins with no capacitance and no arc.
 
-The views of the run 08 database were built with ``make views`` and read back. ``check_abstract`` read the LEF
+The views of run 15's final database were built with ``make views``; ``check_abstract`` read its LEF back with
+all 2,013 pins, 842 top tracks open and 1,683 block tracks closed. The views of the run 08 database were built
+with ``make views`` and read back. ``check_abstract`` read the LEF
 in OpenROAD and found all 2,013 pins with the database's shapes, 855 top tracks open and 1,710 block tracks
 closed. Each Liberty file was read in OpenSTA under a wrapper that instantiates ``tpr``, with ``clk`` at
 1.176 ns and zero external delays:

@@ -350,6 +350,17 @@ Slew and capacitance are repaired to the Liberty limits (320 ps, and each output
 less 25% and 10%, at SS, TT and FF before the clock tree and after global routing. Run 08 repaired to the full limit at
 two corners, and its long placement-buffer nets measured up to 384 ps at SS once extracted, 20% over.
 
+After the first global route, and again after its repair, every clock net whose global route reaches more
+than 10 um beyond its pins' box, or crosses more than twice that box in gcells, is routed again on the
+finished congestion. Run 14's congestion iterations had taken ten clock nets up to 69 um off their way, and its
+routed port registers lay 102.7 ps from the mean arrival at SS; with the reroute, run 15's lay 55.4 ps.
+
+On the routed database the ECO repairs slew, capacitance, setup (10 ps margin) and hold (10 ps margin) on the
+extracted wires, and a second pass repairs hold at SS and FF together with hold on the generated clocks and
+the shift mode's port budgets (every data port at 0 ps from the mean clock arrival), which no earlier session
+times. The ECO route then routes the whole block again from its guides: routing only the ECO's nets had
+crashed the router in runs 10 and 14.
+
 Resets and test
 ---------------
 
@@ -476,7 +487,8 @@ and three pairs of 0.48 um straps between them, which take no signal track. Dens
 and the macros (1.152 um) lowered the estimated drop further, but the macros' straps took the M5 and M6
 tracks that the cluster ports' wires need over the east band, and global routing overflowed (run 12).
 
-Run 10's grid, without the narrow M9 straps, measured 2.56% on ``VDD`` and 2.91% on ``VSS`` in the sign-off.
+Run 10's grid, without the narrow M9 straps, measured 2.56% on ``VDD`` and 2.91% on ``VSS`` in the sign-off,
+and the committed grid with them 2.26% and 2.72% (run 15's sign-off).
 An own static analysis on run 10's placement, with run 08's instance powers, the sign-off's layer resistances
 and only the feed points as sources, gives 2.74% and 2.63% for that grid and 2.48% and 2.45% with the narrow
 M9 straps. These figures rest on the typical-only SRAM views and are estimates. Static drop is held within

@@ -42,4 +42,5 @@ Not run
 -------
 
 ``tpr_wb`` was not routed in detail: the base's detailed route and ECO route each hold about 30 GB, and one
-route at a time fits the machine. Its sign-off, views and own checks have not been run.
+route at a time fits the machine. Its detailed route was started once the base's ECO route had ended, and
+stopped after 33 minutes to leave the machine to the base's sign-off and views. Its sign-off, views and own checks have not been run.

@@ -147,12 +147,12 @@ the figure was not taken.
      - 16,873 (52%)
    * - 15
      - as run 14, stray clock routes routed again, ECO hold pass, whole ECO route
-     - ECO route (running)
-     - +9.9 (ECO hold pass, on the ECO's extraction)
+     - finish, GDS, views and the whole sign-off (SIGNOFF PASS)
+     - +7.5 (routed, extracted)
      - 0
-     - +10.1
+     - +6.7
      - 0
-     - 0 router markers (detailed route)
+     - 0 router markers
      - 16,849 (52%)
    * - 16
      - ``tpr_wb``, base outline and pins, current scripts

@@ -8,24 +8,25 @@ table emits API-order tokens to primitive reassembly. The block is implemented f
 the level `tpr`, with 20 SRAM macros. It ships in two revisions with one outline and one set of pins: the
 base revision `tpr` and the weighted-balancing revision `tpr_wb`, selected by `REVISION`.
 
-![routed layout of run 10, standard cells in green, filler cells left out](runs/img/tpr_run10_routed.png)
+![routed layout of run 15, standard cells in green, filler cells left out](runs/img/tpr_run15_routed.png)
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, `design_review.rst`,
 `models.rst`, `verification.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-Neither revision is **signed off**. Run 14 rebuilt the base from an empty build folder and routed it with no
-marker in 68 minutes; its sign-off without the ECO (the ECO route crashed again) passes DRC, LVS,
-equivalence, static IR drop (2.26% on `VDD`, 2.73% on `VSS`) and 22 checks more, and fails setup by 2.2 ps,
-14 slew pins, one capacitance pin and one shift-mode hold endpoint (-1.4 ps). Its port registers read 102.7 ps
-at SS and seven clock pins 63.6 ps at TT, because the global route had taken ten clock nets far off their
-way. Run 15 routes such nets again, adds an ECO hold pass for generated clocks and the shift mode's port
-budgets, and routes the whole block again after the ECO; its routed port registers read 55.9 ps at SS
-(58.8 allowed, own check on the ECO's extraction), and its ECO route and sign-off are still to come.
-`tpr_wb` passes its RTL, bench, mutant and coverage checks, and run 16 took it through global route with the
-current scripts in the base's outline and pins (0 overflow, -2.6 ps at SS on one endpoint, 58%); it has not
-been routed in detail. Every miss is listed in `signoff/pending`.
+The base revision `tpr` is **signed off**: run 15, rebuilt from an empty build folder, gives SIGNOFF PASS in
+its whole `signoff run signoff/tpr.toml` (both modes, SS, TT and FF, on the final GDS), with setup +7.5 ps
+at SS, hold +6.7 ps at FF, no slew or capacitance pin over its limit, clock slew 48.8 ps at TT, port
+registers 55.4 ps from the mean arrival at SS (58.8 allowed), and static IR drop 2.26% on `VDD` and 2.72% on
+`VSS`. These figures rest on the SRAM macros' typical-only views and are estimates. Run 15 was built stage by
+stage in a few sessions of the committed scripts (its record says which commit ran which stage), not yet by
+one `make signoff` from a clean checkout.
+
+The weighted-balancing revision `tpr_wb` is **not signed off**. It passes its RTL, bench, mutant and
+coverage checks, and run 16 took it through global route with the current scripts in the base's outline and
+pins (0 overflow, -2.6 ps at SS on one endpoint, 58%); it has not been routed in detail. Its misses are listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,27 +36,27 @@ parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run, commit |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | -2.2 ps at SS on 2 of 22,511 endpoints (sign-off, run 14, without the ECO); +9.9 ps after run 15's ECO on its extraction, before its route | -2.6 ps at SS after global-route repair (run 16) | 14, 15, 16 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | -1.4 ps at FF in shift mode on 1 endpoint, functional passes (sign-off, run 14); +10.1 ps after run 15's ECO hold pass | +14.5 ps at FF after global-route repair (run 16) | 14, 15, 16 |
-| Slew, capacitance | Liberty's limits | 14 pins over 320 ps at SS (720 ps worst), 6 at TT, 3 at FF; 1 capacitance pin (sign-off, run 14, without the ECO) | not run | 14 |
-| Clock slew | 60 ps at TT | 63.6 ps on 7 pins (sign-off, run 14) | not run | 14 |
-| Port registers about the mean arrival | within 58.8 ps | 102.7 ps at SS (sign-off, run 14); 55.9 ps at SS, 39.1 at FF on run 15's routed database (`check_port_clocks`) | 45.7 ps at SS on global-route estimates (run 16) | 14, 15, 16 |
-| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.73% VSS (sign-off, run 14) | not run | 14 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, run 15) | -2.6 ps at SS after global-route repair (run 16) | 15, 16 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, run 15) | +14.5 ps at FF after global-route repair (run 16) | 15, 16 |
+| Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, run 15) | not run | 15 |
+| Clock slew | 60 ps at TT | 48.8 ps (sign-off, run 15) | 51.4 ps at SS at the tree stage (run 16) | 15, 16 |
+| Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, run 15) | 45.7 ps at SS on global-route estimates (run 16) | 15, 16 |
+| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 15) | not run | 15 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52% after the ECO hold pass (run 15); 52.2% (`check_cells`, run 10 final) | 58% after global-route repair (run 16) | 10, 15, 16 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, run 15 final) | 58% after global-route repair (run 16) | 15, 16 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
-| Scan | 16 chains within 5%, shift through every chain | 16 chains shift through (run 10's final netlist); run 12 orders them by clock leaf after the tree | not run | 10, 12 |
-| Four-state control outputs after reset | none unknown | none (run 10) | not run | 10 |
-| SLVT share | <= 28% of cells | 2.0% (run 10, final) | 2.8% synthesized | 10 |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 10) | not run | 10 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 14) | not run | 14 |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains of 645 to 646 flops shift through (`check_scan_shift`, run 15's final netlist) | 16 chains of 670 to 671 (run 16, scan order) | 15, 16 |
+| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 15) | not run | 15 |
+| SLVT share | <= 28% of cells | 2.0% (`check_cells`, run 15 final) | 2.9% after global route (run 16) | 15, 16 |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 15) | not run | 15 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 15) | not run | 15 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run 14 without the ECO: slack, electrical, record; clocks open) | not run | 14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 15) | not run | 15 |
 
 ## Outline and RTL freeze
 
@@ -80,20 +81,18 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Run 15's ECO route, finish, GDS and whole sign-off. The ECO route now routes the whole block again from
-  its guides (about as long as the detailed route, 30 GB on twelve threads): each of three ways of routing
-  only the ECO's nets crashed or went wrong (runs 09, 10 and 14).
-- Port registers: 55.9 ps at SS on run 15's routed database, 2.9 ps inside the limit. The latest registers sit
+- `tpr_wb`: detailed route, ECO, sign-off, views and own checks. Its detailed route was started after the
+  base's ECO route and stopped after 33 minutes for the base's sign-off and views; one route at a time fits the machine (about 30 GB).
+- Release 1.0 is not stated: `tpr_wb` is not signed off, and neither revision has been rebuilt by one
+  `make signoff` from a clean checkout.
+- Port registers: 55.4 ps at SS in run 15's sign-off, 3.4 ps inside the limit. The latest registers sit
   behind cloned gates that keep two buffer levels of their own.
+- The worst setup path (+7.5 ps) carries two hold buffers ahead of a constant-store macro's address pin.
 - Shift-mode hold: no stage before the ECO times the shift mode's port budgets; the ECO hold pass does, at two
   corners, and so also repairs some generated-clock hold misses that the sign-off does not see.
-- Static IR drop passes (run 14) with 0.27 points of margin on `VSS`.
 - `tpr_wb` adds 19.4% of cell area after hold repair (23.9% at synthesis) against the 8% that sized the
-  outline, so it sits at 58% and not 54%. It has not been routed in detail; one route at a time fits the
-  machine.
-- The views (`make views`) were built and read back only on run 08's database; no check reads the Liberty,
-  SPEF or SDC views.
-- Release 1.0 is not stated: neither revision has a signed-off GDS from the current scripts.
+  outline, so it sits at 58% and not 54%.
+- The Liberty, SPEF and SDC views are read by no check; the views of run 15 were built by `make views`.
 
 ## Tools
 
