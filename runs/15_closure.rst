@@ -126,6 +126,14 @@ checkout of 886dc28 on the same build, without ``--record``:
      - pass
      - pass
      - pass
+   * - standard cells without fill and taps, hold buffers (final database)
+     - not counted on the final database (72,197 and 9,462 after global-route repair)
+     - 70,863, 7,152
+     - 70,645, 6,849
+   * - utilization (``check_cells``)
+     - 52.2%
+     - not run
+     - 52.1%
    * - power, cell area, wire
      - 137.65 mW, 9,748.7 um2, 599,466 um
      - 139.94 mW, 9,749.5 um2, 614,654 um
