@@ -86,7 +86,7 @@ define openroad_stage
 	@mkdir -p $(LOGS) $(REPORTS) $(@D)
 	@echo "== $1"
 	@start=$$(date +%s); \
-	IN_DB=$2 OUT_DB=$@ REPORT_DIR=$(REPORTS) timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	IN_DB=$2 OUT_DB=$@ REPORT_DIR=$(REPORTS) $(if $(STAGE_LOCK),flock $(STAGE_LOCK) )timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	  -log $(LOGS)/$1.log flow/$1.tcl > /dev/null; status=$$?; \
 	echo "$1 $$(( $$(date +%s) - start )) s, exit $$status" >> $(LOGS)/times.txt; \
 	tail -n 3 $(LOGS)/$1.log; exit $$status
@@ -201,10 +201,31 @@ ci: $(CI_STEPS)
 ci-count:
 	@echo $(words $(CI_STEPS))
 
-# every stage from a clean checkout to GDS, then the whole sign-off and the project's own checks
-signoff: finish gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) own-checks
+# Both revisions from a clean checkout: each through every stage to GDS and its views, then the whole
+# sign-off of each and the project's own checks on each. The revisions build side by side (make -j 2);
+# their routers take turns (ROUTE_LOCK), and tpr_wb's sign-off waits for the base's final database, which
+# its [frozen] check starts from. SIGNOFF_RECORD names the revisions whose figures the run records.
+RELEASE_REVISIONS := tpr tpr_wb
+SIGNOFF_RECORD ?=
+.PHONY: $(addprefix build-,$(RELEASE_REVISIONS)) $(addprefix signoff-,$(RELEASE_REVISIONS))
+
+signoff: $(addprefix signoff-,$(RELEASE_REVISIONS))
+
+$(addprefix build-,$(RELEASE_REVISIONS)): build-%:
+	$(MAKE) --no-print-directory finish gds views REVISION=$* BUILD=build/$*
+
+signoff-tpr: build-tpr
+signoff-tpr_wb: build-tpr_wb build-tpr
+
+# The sign-off and the own checks both run, and the target fails if either does. The own checks' make is
+# named through OWN_MAKE so that make -n prints this recipe rather than running it.
+OWN_MAKE = $(MAKE)
+$(addprefix signoff-,$(RELEASE_REVISIONS)): signoff-%:
+	@status=0; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$* \
+	  $(if $(filter $*,$(SIGNOFF_RECORD)),--record) || status=1; \
+	$(OWN_MAKE) --no-print-directory own-checks REVISION=$* BUILD=build/$* || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C model/murphi check
