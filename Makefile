@@ -205,6 +205,7 @@ ci-count:
 # sign-off of each and the project's own checks on each. The revisions build side by side (make -j 2);
 # their routers take turns (ROUTE_LOCK), and tpr_wb's sign-off waits for the base's final database, which
 # its [frozen] check starts from. SIGNOFF_RECORD names the revisions whose figures the run records.
+# NETLIST is exported with this make's BUILD, so each revision's make is given its own.
 RELEASE_REVISIONS := tpr tpr_wb
 SIGNOFF_RECORD ?=
 .PHONY: $(addprefix build-,$(RELEASE_REVISIONS)) $(addprefix signoff-,$(RELEASE_REVISIONS))
@@ -212,7 +213,7 @@ SIGNOFF_RECORD ?=
 signoff: $(addprefix signoff-,$(RELEASE_REVISIONS))
 
 $(addprefix build-,$(RELEASE_REVISIONS)): build-%:
-	$(MAKE) --no-print-directory finish gds views REVISION=$* BUILD=build/$*
+	$(MAKE) --no-print-directory finish gds views REVISION=$* BUILD=build/$* NETLIST=build/$*/synth/$(DESIGN).synth.v
 
 signoff-tpr: build-tpr
 signoff-tpr_wb: build-tpr_wb build-tpr
@@ -224,7 +225,8 @@ $(addprefix signoff-,$(RELEASE_REVISIONS)): signoff-%:
 	@status=0; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$* \
 	  $(if $(filter $*,$(SIGNOFF_RECORD)),--record) || status=1; \
-	$(OWN_MAKE) --no-print-directory own-checks REVISION=$* BUILD=build/$* || status=1; \
+	$(OWN_MAKE) --no-print-directory own-checks REVISION=$* BUILD=build/$* NETLIST=build/$*/synth/$(DESIGN).synth.v \
+	  || status=1; \
 	exit $$status
 
 model:
