@@ -203,8 +203,9 @@ ci-count:
 
 # Both revisions from a clean checkout: each through every stage to GDS and its views, then the whole
 # sign-off of each and the project's own checks on each. The revisions build side by side (make -j 2);
-# their routers take turns (ROUTE_LOCK), and tpr_wb's sign-off waits for the base's final database, which
-# its [frozen] check starts from. SIGNOFF_RECORD names the revisions whose figures the run records.
+# their routers and sign-off runs take turns (MEMORY_LOCK), and tpr_wb's sign-off waits for the base's
+# final database, which its [frozen] check starts from. SIGNOFF_RECORD names the revisions whose figures
+# the run records.
 # NETLIST is exported with this make's BUILD, so each revision's make is given its own.
 RELEASE_REVISIONS := tpr tpr_wb
 SIGNOFF_RECORD ?=
@@ -222,7 +223,7 @@ signoff-tpr_wb: build-tpr_wb build-tpr
 # named through OWN_MAKE so that make -n prints this recipe rather than running it.
 OWN_MAKE = $(MAKE)
 $(addprefix signoff-,$(RELEASE_REVISIONS)): signoff-%:
-	@status=0; \
+	@exec 9> $(MEMORY_LOCK); flock 9; status=0; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$* \
 	  $(if $(filter $*,$(SIGNOFF_RECORD)),--record) || status=1; \
 	$(OWN_MAKE) --no-print-directory own-checks REVISION=$* BUILD=build/$* NETLIST=build/$*/synth/$(DESIGN).synth.v \

@@ -37,9 +37,9 @@ CLOCK_STRAY_REACH ?= 10
 ROUTE_ITERATIONS ?= 64
 # The router holds about 27 GB whatever its thread count, so it runs with nothing else beside it.
 ROUTE_THREADS ?= 12
-# Two routers at once would not fit the machine's memory, so each routing stage holds this lock: the two
-# revisions of one make signoff take turns.
-ROUTE_LOCK ?= $(dir $(BUILD)).route.lock
+# A router holds about 31 GB and a sign-off run at four cores up to 13 GB, so no two of them fit the
+# machine's memory at once. Each holds this lock, and the two revisions of one make signoff take turns.
+MEMORY_LOCK ?= $(dir $(BUILD)).route.lock
 # detailed routing took just over three hours on eight threads of a slower host
 ROUTE_TIMEOUT ?= 21600
 
@@ -139,7 +139,7 @@ $(BUILD)/global_route.odb: $(STAMPS)/global_route.sha
 $(STAMPS)/detail_route.sha: flow/detail_route.tcl flow/routing.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/global_route.odb FORCE
 	$(call stamp,$(SETTINGS))
 $(BUILD)/detail_route.odb: private THREADS = $(ROUTE_THREADS)
-$(BUILD)/detail_route.odb: private STAGE_LOCK = $(ROUTE_LOCK)
+$(BUILD)/detail_route.odb: private STAGE_LOCK = $(MEMORY_LOCK)
 $(BUILD)/detail_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route,$(BUILD)/global_route.odb)
@@ -160,7 +160,7 @@ $(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold.sha
 $(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/routing.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_hold.odb FORCE
 	$(call stamp,$(SETTINGS))
 $(BUILD)/eco_route.odb: private THREADS = $(ROUTE_THREADS)
-$(BUILD)/eco_route.odb: private STAGE_LOCK = $(ROUTE_LOCK)
+$(BUILD)/eco_route.odb: private STAGE_LOCK = $(MEMORY_LOCK)
 $(BUILD)/eco_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call openroad_stage,eco_route,$(BUILD)/eco_hold.odb)

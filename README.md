@@ -111,7 +111,7 @@ it.
 | `make ... REVISION=tpr_wb` | the same for the weighted-balancing revision, into `build/tpr_wb/` |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, from the final database |
 | `make model` | the Murphi models (outside CI) |
-| `make -j 2 signoff` | both revisions from a clean checkout: every stage to GDS, ECO included, and the views of each, then the whole `signoff run` of each and the project's own checks on each; the two routers take turns |
+| `make -j 2 signoff` | both revisions from a clean checkout: every stage to GDS, ECO included, and the views of each, then the whole `signoff run` of each and the project's own checks on each; routers and sign-off runs take turns, because no two fit the machine's memory at once |
 | `make signoff-tpr`, `make signoff-tpr_wb` | the same for one revision (`tpr_wb`'s sign-off needs the base's final database, so it builds the base too) |
 | `make own-checks`, `make own-checks-negative` | the project's own checks on the latest database, and each of them on broken inputs |
 
