@@ -1,5 +1,5 @@
-Run 16: tpr_wb through global route with the current scripts
-=============================================================
+Run 16: tpr_wb through detailed route and the ECO with the current scripts
+===========================================================================
 
 ``tpr_wb`` was rebuilt with ``make global_route REVISION=tpr_wb`` from an empty build folder, beside runs 14
 and 15: synthesis to hold repair at commit ffe8355 (run 12's cloned port clock gates and scan order, run
@@ -38,9 +38,51 @@ d162731. Stages ran on four threads.
 On global-route estimates, ``check_port_clocks`` reads the ``cl_`` port registers at 45.7 ps at SS and 38.0 ps
 at FF (58.8 ps allowed), against 49.3 and 36.1 ps for run 15's base at the same stage, which routed at 55.9 ps.
 
+Detailed route and ECO
+----------------------
+
+The detailed route then ran with ``make gds REVISION=tpr_wb`` at commit 295597b, from the global route above,
+on twelve threads in 74 minutes, with a peak of 33.9 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19060.
+   [INFO DRT-0199]   Number of violations = 1703.
+   [INFO DRT-0199]   Number of violations = 994.
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO and its hold pass ran on the routed database's extraction (``make eco_hold REVISION=tpr_wb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Cells changed
+   * - routed, before the ECO
+     - +13.7
+     - +2.5
+     - --
+   * - ECO repair (slew at the sign-off corners, setup, hold)
+     - +14.3
+     - --
+     - 68 slew nets mended with 62 buffers and 10 resized cells, 18 hold buffers
+   * - hold pass with the shift mode's port budgets, at SS and FF, on the same wires
+     - +6.3
+     - +10.1
+     - 135 hold buffers, 1,137 nets to route again
+
+The hold pass took 8 ps of setup at SS on the same wires, against 7.6 ps for run 15's base (17.5 to 9.9),
+which the ECO route and the sign-off then left at +7.5 ps. The area after the hold pass is 18,753 um2 (58%).
+
+This database was not taken further. The ECO route and the sign-off of ``tpr_wb`` are made by the release
+run (run 17), whose stages are the same scripts on the same inputs.
+
 Not run
 -------
 
-``tpr_wb`` was not routed in detail: the base's detailed route and ECO route each hold about 30 GB, and one
-route at a time fits the machine. Its detailed route was started once the base's ECO route had ended, and
-stopped after 33 minutes to leave the machine to the base's sign-off and views. Its sign-off, views and own checks have not been run.
+The ECO route, finishing, GDS, sign-off, views and own checks of this build were not run.

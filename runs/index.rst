@@ -156,13 +156,13 @@ the figure was not taken.
      - 16,849 (52%)
    * - 16
      - ``tpr_wb``, base outline and pins, current scripts
-     - global route
-     - -2.6 (global route)
-     - -2.6
-     - +14.5
+     - ECO hold pass
+     - +6.3 (extracted, after the hold pass)
      - 0
-     - --
-     - 18,682 (58%)
+     - +10.1
+     - 0
+     - 0 (detailed route)
+     - 18,753 (58%)
 
 Records
 -------
