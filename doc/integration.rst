@@ -311,12 +311,10 @@ line for line, apart from the date. The two SDC files source the sign-off tool's
 clock arrival, so they read only where that file is installed. ``VDD`` and ``VSS`` appear in the timing models
 as input pins with no capacitance and no arc.
 
-The views of run 15's final database were built with ``make views``; ``check_abstract`` read its LEF back with
-all 2,013 pins, 842 top tracks open and 1,683 block tracks closed. The views of the run 08 database were built
-with ``make views`` and read back. ``check_abstract`` read the LEF
-in OpenROAD and found all 2,013 pins with the database's shapes, 855 top tracks open and 1,710 block tracks
-closed. Each Liberty file was read in OpenSTA under a wrapper that instantiates ``tpr``, with ``clk`` at
-1.176 ns and zero external delays:
+The views of run 15's final database were built with ``make views``. ``check_abstract`` read its LEF back
+with all 2,013 pins, 842 top tracks open and 1,683 block tracks closed. OpenSTA read the three Liberty files
+(libraries ``tpr_ss``, ``tpr_tt`` and ``tpr_ff``, one cell ``tpr`` each), and their arcs read as follows,
+each the larger of the rise and fall figures, clock-to-output at a 5 fF load:
 
 .. list-table::
    :header-rows: 1
@@ -328,29 +326,36 @@ closed. Each Liberty file was read in OpenSTA under a wrapper that instantiates 
      - ``in_id[0]`` setup, hold (ps)
      - ``s_axil_awvalid`` setup, hold (ps)
    * - SS
-     - 521.5
-     - 440.5
-     - 135.6, 257.2
-     - -126.7, 209.3
-     - 188.2, 221.4
+     - 544.8
+     - 552.9
+     - 140.7, 254.9
+     - -188.6, 284.1
+     - 385.5, 42.0
    * - TT
-     - 380.9
-     - 330.4
-     - 73.4, 195.0
-     - -109.1, 159.1
-     - 129.4, 170.6
+     - 400.0
+     - 410.2
+     - 90.3, 201.1
+     - -160.5, 217.7
+     - 246.5, 52.9
    * - FF
-     - 303.0
-     - 267.3
-     - 43.3, 160.5
-     - -95.2, 132.3
-     - 104.8, 142.9
+     - 317.9
+     - 328.5
+     - 62.4, 169.8
+     - -142.5, 182.1
+     - 180.6, 56.2
 
-The clock-to-output figures are at a 5 fF load. The hold figures include the block's clock insertion delay,
-which the chip's clock tree must allow for. That reading was made once by hand. No check in ``make`` reads the
-Liberty files, the SPEF files or the SDC copies, and no check has read the GDS or the netlist in
-``build/<revision>/views``. Those two are byte copies of the final files, which sign-off (the GDS) and
-``check_scan_shift`` (the netlist) read.
+The hold figures include the block's clock insertion delay, which the chip's clock tree must allow for. This
+reading is not part of ``make``. No check in ``make`` reads the Liberty files, the SPEF files or the SDC
+copies, and no check has read the GDS or the netlist in ``build/<revision>/views``. Those two are byte copies
+of the final files, which sign-off (the GDS) and ``check_scan_shift`` (the netlist) read.
+
+In run 15's view sessions, each SPEF read back leaves 754 drivers without parasitics, because they drive no wire:
+666 are the clock tree's balancing loads (``clkload*``), whose outputs are unconnected by design, 16 are the
+unread data outputs of the dispatch-queue macros, 24 are input ports that the base revision does not read
+(``s_axil_wdata[31:16]``, ``s_axil_wstrb[3:2]``, ``s_axil_awprot`` and ``s_axil_arprot``), and 48 are
+buffers on the clock tree (30 leaf buffers, 17 delay buffers and one repair buffer on a delay net) that were
+left without sinks once the clock-tree stage moved their registers and macro clock pins to leaves of their
+own. Those 48 buffers still load their parent nets and serve no function. The flow does not yet remove them.
 
 Revisions
 ---------
