@@ -184,3 +184,4 @@ Records
    14_rebuild
    15_closure
    16_wb_global_route
+   18_wb_area
