@@ -32,8 +32,8 @@ revisions agrees with the flat one (+1,749 against +1,705 um2). Areas leave out 
      - +45.9
      - 52
    * - every other unit (the same RTL in both)
-     - 6,285.6
-     - 6,296.0
+     - 6,285.8
+     - 6,296.2
      - +10.4
      - 0
 
@@ -66,7 +66,7 @@ Both changes together, in ``rtl/tpr_arbiter.sv`` under the weighted branch alone
      - 8,730.6 (-112.3, -928 cells)
    * - arbiter, units synthesized apart (um2)
      - 3,298.9
-     - 3,100 (-199)
+     - 3,099.9 (-199.0)
    * - pick loop slack at SS, unplaced (ps)
      - +377.1
      - +367.4
