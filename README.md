@@ -20,13 +20,18 @@ its whole `signoff run signoff/tpr.toml` (both modes, SS, TT and FF, on the fina
 at SS, hold +6.7 ps at FF, no slew or capacitance pin over its limit, clock slew 48.8 ps at TT, port
 registers 55.4 ps from the mean arrival at SS (58.8 allowed), and static IR drop 2.26% on `VDD` and 2.72% on
 `VSS`. These figures rest on the SRAM macros' typical-only views and are estimates. Run 15 was built stage by
-stage in a few sessions of the committed scripts (its record says which commit ran which stage), not yet by
-one `make signoff` from a clean checkout.
+stage in a few sessions of the committed scripts (its record says which commit ran which stage).
 
 The weighted-balancing revision `tpr_wb` is **not signed off**. It passes its RTL, bench, mutant and
-coverage checks, and run 16 took it through global route with the current scripts in the base's outline and
-pins (0 overflow, -2.6 ps at SS on one endpoint, 58%); it has not been routed in detail. Its misses are listed
-in `signoff/pending`.
+coverage checks. Run 16 routed it in the base's outline and pins with no violation, and its ECO left +6.3 ps
+of setup at SS and +10.1 ps of hold at FF on the routed extraction. Its ECO route, sign-off, views and own
+checks have not finished. It sits at 58% utilization, above the 54% for which the outline was sized, so its
+`check_cells` fails (run 18 gives the cause).
+
+Run 17 is the release run: one `make -j 2 signoff` from a clean clone of commit c1027c8 into an empty build
+folder, which rebuilds both revisions. Its logs equal run 15's for `tpr` and run 16's for `tpr_wb` at every
+stage compared so far (global route, detailed route and the ECO). It has not finished, so release 1.0 is not
+stated.
 
 ## Targets and results
 
@@ -36,8 +41,8 @@ parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run, commit |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, run 15) | -2.6 ps at SS after global-route repair (run 16) | 15, 16 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, run 15) | +14.5 ps at FF after global-route repair (run 16) | 15, 16 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, run 15) | +6.3 ps at SS after the ECO's hold pass, on the routed extraction (run 16) | 15, 16 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, run 15) | +10.1 ps at FF after the ECO's hold pass, on the routed extraction (run 16) | 15, 16 |
 | Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, run 15) | not run | 15 |
 | Clock slew | 60 ps at TT | 48.8 ps (sign-off, run 15) | 51.4 ps at SS at the tree stage (run 16) | 15, 16 |
 | Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, run 15) | 45.7 ps at SS on global-route estimates (run 16) | 15, 16 |
@@ -45,7 +50,7 @@ parasitics, as marked.
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, run 15 final) | 58% after global-route repair (run 16) | 15, 16 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, run 15 final) | 58% after the ECO's hold pass (run 16) | 15, 16 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
@@ -81,18 +86,22 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- `tpr_wb`: detailed route, ECO, sign-off, views and own checks. Its detailed route was started after the
-  base's ECO route and stopped after 33 minutes for the base's sign-off and views; one route at a time fits the machine (about 30 GB).
-- Release 1.0 is not stated: `tpr_wb` is not signed off, and neither revision has been rebuilt by one
-  `make signoff` from a clean checkout.
+- Release 1.0 is not stated: run 17, the release run of both revisions, has not finished, and `tpr_wb` is not
+  signed off.
+- `tpr_wb` at 58% utilization against 54%: its added logic is 23.9% of the base's at synthesis, against the 8%
+  on which the outline was sized, and the one-cycle weighted pick needs most of it (run 18). Two exact
+  restructurings measured -112 um2 of the 1,300 um2 needed and were not taken.
+- 48 buffers on the clock tree (30 leaf buffers, 17 delay buffers and one repair buffer) drive nothing in run
+  15's final database, left without sinks after the clock-tree stage moved their registers and macro clock
+  pins to leaves of their own. They load their parent nets and serve no function, and the flow does not yet
+  remove them.
 - Port registers: 55.4 ps at SS in run 15's sign-off, 3.4 ps inside the limit. The latest registers sit
   behind cloned gates that keep two buffer levels of their own.
 - The worst setup path (+7.5 ps) carries two hold buffers ahead of a constant-store macro's address pin.
 - Shift-mode hold: no stage before the ECO times the shift mode's port budgets; the ECO hold pass does, at two
   corners, and so also repairs some generated-clock hold misses that the sign-off does not see.
-- `tpr_wb` adds 19.4% of cell area after hold repair (23.9% at synthesis) against the 8% that sized the
-  outline, so it sits at 58% and not 54%.
-- The Liberty, SPEF and SDC views are read by no check; the views of run 15 were built by `make views`.
+- The Liberty, SPEF and SDC views are read by no check in `make`. The views of run 15 were built by `make
+  views`, and its Liberty files were read in OpenSTA outside `make` (the integration notes give the arcs).
 
 ## Tools
 
