@@ -262,8 +262,7 @@ Views
 
 ``make views`` writes the hand-off views of the revision in ``BUILD`` (``build/tpr`` or ``build/tpr_wb``) to
 its ``views`` folder, from the final database that ``flow/finish.tcl`` writes. ``make signoff`` makes them for
-both revisions.
-No view is kept in the repository.
+both revisions. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
