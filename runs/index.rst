@@ -184,4 +184,5 @@ Records
    14_rebuild
    15_closure
    16_wb_global_route
+   17_release
    18_wb_area

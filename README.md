@@ -29,9 +29,9 @@ checks have not finished. It sits at 58% utilization, above the 54% for which th
 `check_cells` fails (run 18 gives the cause).
 
 Run 17 is the release run: one `make -j 2 signoff` from a clean clone of commit c1027c8 into an empty build
-folder, which rebuilds both revisions. Its logs equal run 15's for `tpr` and run 16's for `tpr_wb` at every
-stage compared so far (global route, detailed route and the ECO). It has not finished, so release 1.0 is not
-stated.
+folder, which rebuilds both revisions. Its `tpr` is run 15's: the final DEF and netlist are byte-identical,
+and the GDS equal apart from its dates. Its `tpr_wb` gave run 16's figures through the ECO. It has not
+finished, so release 1.0 is not stated.
 
 ## Targets and results
 
