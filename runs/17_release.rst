@@ -18,19 +18,19 @@ Stages
      - ``tpr``
      - ``tpr_wb``
    * - synthesis to hold repair
-     - 20 min
-     - 36 min
+     - 22 min
+     - 37 min
    * - global route
      - 20 min
      - 47 min
    * - detailed route
      - 69 min
-     - 84 min, after 25 min of waiting for the lock
+     - 82 min, after 27 min of waiting for the lock
    * - ECO and its hold pass
      - 6 min
      - 20 min
    * - ECO route
-     - 62 min, after 79 min of waiting
+     - 65 min, after 76 min of waiting
      - started at 07:32
    * - finishing and GDS
      - 3 min
