@@ -35,11 +35,11 @@ finished, so release 1.0 is not stated.
 
 ## Targets and results
 
-Figures rest on the SRAM macros' typical-only views and are estimates. "Run" names the record in `runs/`;
-the commit is the one that holds its record. Sign-off figures are from `signoff run`; other figures come from the flow's own reports on estimated
-parasitics, as marked.
+Figures rest on the SRAM macros' typical-only views and are estimates. "Run" names the record in `runs/`, and
+the table after this one gives each run's commits. Sign-off figures are from `signoff run`; other figures come
+from the flow's own reports on estimated parasitics, as marked.
 
-| Target | Required | `tpr` | `tpr_wb` | Run, commit |
+| Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
 | Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, run 15) | +6.3 ps at SS after the ECO's hold pass, on the routed extraction (run 16) | 15, 16 |
 | Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, run 15) | +10.1 ps at FF after the ECO's hold pass, on the routed extraction (run 16) | 15, 16 |
@@ -62,6 +62,17 @@ parasitics, as marked.
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 15) | not run | 15 |
+
+| Run | Made by the scripts of | Record |
+|---|---|---|
+| 10 | ae6576a (RTL of c6d82bd) | ae6576a |
+| 11 | 573237e | ae6576a |
+| 12 | cc53b40 to ddb7ae1 | 0ab224c |
+| 15 | b699680, sign-off at 886dc28 | 11e5505, b94a20b |
+| 16 | ffe8355 to global route, 295597b after it | 11e5505, 29d7c74 |
+| 17 | c1027c8, from a clean clone | b3e6d2e |
+| 18 | 0928c19 (synthesis only) | 09d1477 |
+| CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
 
