@@ -69,7 +69,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 11 | 573237e | ae6576a |
 | 12 | cc53b40 to ddb7ae1 | 0ab224c |
 | 15 | b699680, sign-off at 886dc28 | 11e5505, b94a20b |
-| 16 | ffe8355 to global route, 295597b after it | 11e5505, 29d7c74 |
+| 16 | ffe8355 to hold repair, d162731 global route, 295597b after it | 11e5505, 29d7c74 |
 | 17 | c1027c8, from a clean clone | b3e6d2e |
 | 18 | 0928c19 (synthesis only) | 09d1477 |
 | CI | every commit (`make ci`) | -- |
