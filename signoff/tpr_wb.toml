@@ -54,5 +54,5 @@ reason = "AWPROT and ARPROT are ignored by the AXI4-Lite slave"
 
 [[allow]]
 what = "constant_output"
-names = ["s_axil_rresp"]
-reason = "every AXI4-Lite read response is OKAY; only a refused WEIGHT write answers SLVERR, on BRESP"
+names = ["s_axil_rresp", "s_axil_bresp[0]"]
+reason = "every AXI4-Lite read response is OKAY, and a write answers OKAY or SLVERR (a refused WEIGHT write), both with BRESP[0] low"
