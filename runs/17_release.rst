@@ -31,10 +31,10 @@ Stages
      - 20 min
    * - ECO route
      - 65 min, after 76 min of waiting
-     - started at 07:32
+     - 70 min, after 45 min of waiting
    * - finishing and GDS
      - 3 min
-     - --
+     - 3 min
 
 Reproduction
 ------------
@@ -48,8 +48,71 @@ dates. Run 15's sign-off, SIGNOFF PASS, was made on those same files.
 ``tpr_wb``'s detailed route went through run 16's violation counts (19,060 down to 0), and its ECO gave run
 16's slacks and cell counts.
 
+Sign-off of tpr
+---------------
+
+``signoff run signoff/tpr.toml`` in the release run gave the same figures as run 15, and its record check,
+against the figures that run 15 recorded, passed:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +7.5 ps at SS, hold +6.7 ps at FF, IR drop 2.72% (worst rail), clock slew 48.8 ps, port registers
+55.4 ps, 139.83 mW, 9,725.6 um2 of cells, 52.1%. Every own check passed:
+
+.. code-block:: text
+
+   check_scan_shift: pass scan_chains_shifted 16
+   check_four_state: pass unknown_control_outputs 0
+   check_cells: pass slvt_share_pct 2.0 utilization_pct 52.1
+   check_port_clocks: pass port_clock_offset_ps 55.4
+   check_m7_tracks: pass m7_top_track_shapes 0 m8_m9_signal_shapes 0
+
+Sign-off of tpr_wb
+------------------
+
+``tpr_wb``'s ECO route ended with no violation, and its final database holds 87,848 cells at 58%. Its
+sign-off, at the time of this record, had passed lock, size, placement, design, equivalence, frozen (the
+base's ports, pins and outline), LVS, grid, bench, power, parasitics, corners, slack, coverage and crossings,
+and failed two:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 69 s
+           fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": s_axil_bresp[0]
+   FAIL  electrical   7 of 13 items passed, 1097 s
+           fail slew/func/SS: 5 pins over; worst _081086_/A1 0.3595 ns (at most 0.32), _082610_/A1 0.3525 ns (at most 0.32)
+
+The structure miss was the configuration's: ``tpr_wb`` answers a write with OKAY or SLVERR, so ``BRESP[0]``
+is constant, and only ``RRESP`` was listed. With ``BRESP[0]`` listed (commit 9aaa100), ``--only structure``
+on this run's database passes. The slew miss is five AO21 inputs on one net, ``net21519``, driven by the
+repair buffer ``wire21520`` (BUFx16f), at 359.5 ps in every mode and corner against 320. The ECO repairs slew
+on the detailed route's extraction, and the ECO route then routes every net again, so a net that grows there
+is judged by nothing in the flow. That cause has not been confirmed on the net's wires. The slack figures of
+``tpr_wb`` from the sign-off's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at SS, TT, FF (ps)
+   * - ``func``
+     - +10.6
+     - +40.0, +23.2, +14.8
+   * - ``scan_shift``
+     - +4,646.7
+     - +14.7, +14.7, +9.9
+
+The worst setup path runs from ``s_axil_wdata[1]`` to ``u_axil_regs.g_weight.weight[30]``, through the
+check that refuses an all-zero ``WEIGHT`` write.
+
+The layout picture of ``tpr_wb``'s final database is ``runs/img/tpr_wb_run17_routed.png``.
+
 Not yet run
 -----------
 
-At the time of this record the run had not finished: ``tpr_wb``'s ECO route, finishing, GDS and views, and the
-sign-off and own checks of both revisions were still to come.
+At the time of this record ``tpr_wb``'s sign-off had not finished (IR, DRC, clocks, gate-level simulation,
+mutants and record were still running), and its own checks had not run.

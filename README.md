@@ -10,28 +10,28 @@ base revision `tpr` and the weighted-balancing revision `tpr_wb`, selected by `R
 
 ![routed layout of run 15, standard cells in green, filler cells left out](runs/img/tpr_run15_routed.png)
 
+The picture of `tpr_wb` (run 17) is `runs/img/tpr_wb_run17_routed.png`.
+
 The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, `design_review.rst`,
 `models.rst`, `verification.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The base revision `tpr` is **signed off**: run 15, rebuilt from an empty build folder, gives SIGNOFF PASS in
-its whole `signoff run signoff/tpr.toml` (both modes, SS, TT and FF, on the final GDS), with setup +7.5 ps
-at SS, hold +6.7 ps at FF, no slew or capacitance pin over its limit, clock slew 48.8 ps at TT, port
-registers 55.4 ps from the mean arrival at SS (58.8 allowed), and static IR drop 2.26% on `VDD` and 2.72% on
-`VSS`. These figures rest on the SRAM macros' typical-only views and are estimates. Run 15 was built stage by
-stage in a few sessions of the committed scripts (its record says which commit ran which stage).
+Release 1.0 is not stated, because `tpr_wb` is not signed off.
 
-The weighted-balancing revision `tpr_wb` is **not signed off**. It passes its RTL, bench, mutant and
-coverage checks. Run 16 routed it in the base's outline and pins with no violation, and its ECO left +6.3 ps
-of setup at SS and +10.1 ps of hold at FF on the routed extraction. Its ECO route, sign-off, views and own
-checks have not finished. It sits at 58% utilization, above the 54% for which the outline was sized, so its
-`check_cells` fails (run 18 gives the cause).
+The base revision `tpr` is **signed off**. Run 17, one `make -j 2 signoff` from a clean clone of commit
+c1027c8 into an empty build folder, rebuilt it byte for byte as run 15 (final DEF and netlist identical, GDS
+equal apart from its dates) and gave SIGNOFF PASS in its whole `signoff run signoff/tpr.toml` (both modes,
+SS, TT and FF, on the final GDS), with every own check passing. Setup is +7.5 ps at SS, hold +6.7 ps at FF,
+no slew or capacitance pin is over its limit, clock slew is 48.8 ps at TT, the port registers lie 55.4 ps
+from the mean arrival at SS (58.8 allowed), and static IR drop is 2.26% on `VDD` and 2.72% on `VSS`. These
+figures rest on the SRAM macros' typical-only views and are estimates.
 
-Run 17 is the release run: one `make -j 2 signoff` from a clean clone of commit c1027c8 into an empty build
-folder, which rebuilds both revisions. Its `tpr` is run 15's: the final DEF and netlist are byte-identical,
-and the GDS equal apart from its dates. Its `tpr_wb` gave run 16's figures through the ECO. It has not
-finished, so release 1.0 is not stated.
+The weighted-balancing revision `tpr_wb` is **not signed off**. Run 17 routed it in the base's outline and
+pins with no violation, and its sign-off shows the same ports, pins and outline as the base (`frozen`), setup
++10.6 ps at SS and hold +9.9 ps at FF. It misses the slew limit on five pins of one net (359.5 ps against
+320), and sits at 58% utilization, above the 54% for which the outline was sized (run 18 gives the cause).
+Its sign-off had not finished when this was written; `signoff/pending` lists what failed.
 
 ## Targets and results
 
@@ -41,16 +41,16 @@ from the flow's own reports on estimated parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, run 15) | +6.3 ps at SS after the ECO's hold pass, on the routed extraction (run 16) | 15, 16 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, run 15) | +10.1 ps at FF after the ECO's hold pass, on the routed extraction (run 16) | 15, 16 |
-| Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, run 15) | not run | 15 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, runs 15 and 17) | +10.6 ps at SS (sign-off, run 17) | 15, 17 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, runs 15 and 17) | +9.9 ps at FF in shift, +14.8 in function (sign-off, run 17) | 15, 17 |
+| Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, run 15) | 5 pins of one net over, worst 359.5 ps against 320 (sign-off, run 17) | 15, 17 |
 | Clock slew | 60 ps at TT | 48.8 ps (sign-off, run 15) | 51.4 ps at SS at the tree stage (run 16) | 15, 16 |
 | Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, run 15) | 45.7 ps at SS on global-route estimates (run 16) | 15, 16 |
 | Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 15) | not run | 15 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, run 15 final) | 58% after the ECO's hold pass (run 16) | 15, 16 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, runs 15 and 17) | 58% (final database, run 17) | 15, 17 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
@@ -58,10 +58,10 @@ from the flow's own reports on estimated parasitics, as marked.
 | Four-state control outputs after reset | none unknown | none (`check_four_state`, run 15) | not run | 15 |
 | SLVT share | <= 28% of cells | 2.0% (`check_cells`, run 15 final) | 2.9% after global route (run 16) | 15, 16 |
 | Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 15) | not run | 15 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 15) | not run | 15 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (runs 15 and 17) | equivalence, crossings, LVS, grid and frozen pins pass; structure failed on a missing allow entry, since added (run 17) | 15, 17 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 15) | not run | 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15 and 17) | not signed off (run 17) | 15, 17 |
 
 | Run | Made by the scripts of | Record |
 |---|---|---|
@@ -97,8 +97,9 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Release 1.0 is not stated: run 17, the release run of both revisions, has not finished, and `tpr_wb` is not
-  signed off.
+- Release 1.0 is not stated: `tpr_wb` is not signed off. Its slew miss (five pins of `net21519`, 359.5 ps
+  against 320) comes after the ECO route, which routes every net again after the ECO's slew repair; the
+  flow has no slew repair after that route.
 - `tpr_wb` at 58% utilization against 54%: its added logic is 23.9% of the base's at synthesis, against the 8%
   on which the outline was sized, and the one-cycle weighted pick needs most of it (run 18). Two exact
   restructurings measured -112 um2 of the 1,300 um2 needed and were not taken.
