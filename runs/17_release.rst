@@ -88,9 +88,10 @@ and failed two:
 The structure miss was the configuration's: ``tpr_wb`` answers a write with OKAY or SLVERR, so ``BRESP[0]``
 is constant, and only ``RRESP`` was listed. With ``BRESP[0]`` listed (commit 9aaa100), ``--only structure``
 on this run's database passes. The slew miss is five AO21 inputs on one net, ``net21519``, driven by the
-repair buffer ``wire21520`` (BUFx16f), at 359.5 ps in every mode and corner against 320. The ECO repairs slew
-on the detailed route's extraction, and the ECO route then routes every net again, so a net that grows there
-is judged by nothing in the flow. That cause has not been confirmed on the net's wires. The slack figures of
+repair buffer ``wire21520`` (BUFx16f), at 359.5 ps in every mode and corner against 320. The buffer sits at
+x 94.4, y 175.0 um and its loads at x 153 um, 75 to 100 um away, so the slew comes from the net's length.
+The ECO repairs slew 25% inside the limit on the detailed route's extraction, and the ECO route then routes
+every net again. Why that repair left this net has not been found. The slack figures of
 ``tpr_wb`` from the sign-off's reports:
 
 .. list-table::

@@ -97,9 +97,9 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Release 1.0 is not stated: `tpr_wb` is not signed off. Its slew miss (five pins of `net21519`, 359.5 ps
-  against 320) comes after the ECO route, which routes every net again after the ECO's slew repair; the
-  flow has no slew repair after that route.
+- Release 1.0 is not stated: `tpr_wb` is not signed off. Its slew miss is five pins of `net21519`, 359.5 ps
+  against 320, on a repair buffer 75 to 100 um from its loads. The ECO's slew repair, 25% inside the limit,
+  ran before the ECO route routed every net again, and why it left this net has not been found.
 - `tpr_wb` at 58% utilization against 54%: its added logic is 23.9% of the base's at synthesis, against the 8%
   on which the outline was sized, and the one-cycle weighted pick needs most of it (run 18). Two exact
   restructurings measured -112 um2 of the 1,300 um2 needed and were not taken.
