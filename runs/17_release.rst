@@ -73,10 +73,8 @@ Setup +7.5 ps at SS, hold +6.7 ps at FF, IR drop 2.72% (worst rail), clock slew 
 Sign-off of tpr_wb
 ------------------
 
-``tpr_wb``'s ECO route ended with no violation, and its final database holds 87,848 cells at 58%. Its
-sign-off, at the time of this record, had passed lock, size, placement, design, equivalence, frozen (the
-base's ports, pins and outline), LVS, grid, bench, power, parasitics, corners, slack, coverage and crossings,
-and failed two:
+``tpr_wb``'s ECO route ended with no violation, and its final database holds 87,848 cells at 58%. Its whole
+sign-off, recorded into ``runs/signoff.csv``, failed two groups of 29:
 
 .. code-block:: text
 
@@ -84,6 +82,10 @@ and failed two:
            fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": s_axil_bresp[0]
    FAIL  electrical   7 of 13 items passed, 1097 s
            fail slew/func/SS: 5 pins over; worst _081086_/A1 0.3595 ns (at most 0.32), _082610_/A1 0.3525 ns (at most 0.32)
+   PASS  frozen       3 of 3 items passed, 248 s
+   PASS  ir           2 of 2 items passed, 1344 s
+   PASS  drc          3 of 3 items passed, 2229 s
+   SIGNOFF FAIL tpr_wb (not signed off): 27 passed; failed: structure, electrical; not applicable: antenna, rebuilt, levels, faults, record
 
 The structure miss was the configuration's: ``tpr_wb`` answers a write with OKAY or SLVERR, so ``BRESP[0]``
 is constant, and only ``RRESP`` was listed. With ``BRESP[0]`` listed (commit 9aaa100), ``--only structure``
@@ -91,29 +93,24 @@ on this run's database passes. The slew miss is five AO21 inputs on one net, ``n
 repair buffer ``wire21520`` (BUFx16f), at 359.5 ps in every mode and corner against 320. The buffer sits at
 x 94.4, y 175.0 um and its loads at x 153 um, 75 to 100 um away, so the slew comes from the net's length.
 The ECO repairs slew 25% inside the limit on the detailed route's extraction, and the ECO route then routes
-every net again. Why that repair left this net has not been found. The slack figures of
-``tpr_wb`` from the sign-off's reports:
+every net again. Why that repair left this net has not been found.
 
-.. list-table::
-   :header-rows: 1
+Setup is +4.3 ps (``in_valid[1]`` to ``u_intake.head[8]``), hold +9.9 ps at FF in the shift mode, IR drop
+2.46% on the worst rail, clock slew 42.9 ps, port registers 51.8 ps, 141.97 mW, 11,629.9 um2 of cells and
+703,547 um of wire, all from the sign-off's figures. ``frozen`` shows the base's ports, pins and outline.
 
-   * - Mode
-     - Setup at SS (ps)
-     - Hold at SS, TT, FF (ps)
-   * - ``func``
-     - +10.6
-     - +40.0, +23.2, +14.8
-   * - ``scan_shift``
-     - +4,646.7
-     - +14.7, +14.7, +9.9
+Of the own checks, ``check_scan_shift`` (16 chains) and ``check_four_state`` passed, and ``check_cells``
+failed:
 
-The worst setup path runs from ``s_axil_wdata[1]`` to ``u_axil_regs.g_weight.weight[30]``, through the
-check that refuses an all-zero ``WEIGHT`` write.
+.. code-block:: text
+
+   check_cells: FAIL slvt_share_pct 2.9 utilization_pct 58.0
+   FAIL: utilization 58.0%, above 54%
 
 The layout picture of ``tpr_wb``'s final database is ``runs/img/tpr_wb_run17_routed.png``.
 
 Not yet run
 -----------
 
-At the time of this record ``tpr_wb``'s sign-off had not finished (IR, DRC, clocks, gate-level simulation,
-mutants and record were still running), and its own checks had not run.
+At the time of this record ``tpr_wb``'s ``check_port_clocks`` and ``check_m7_tracks`` were still running, and
+neither revision's ``signoff run --release`` had been run.

@@ -16,3 +16,21 @@ tpr,setup_slack_ns,0.007539
 tpr,synth_cells,56146
 tpr,timed_endpoints,47582
 tpr,wire_length_um,610526
+tpr_wb,bench_cycles,9514
+tpr_wb,bench_intake_to_port_cycles,13
+tpr_wb,bench_unsplit_patches_per_kcycle,2000
+tpr_wb,bench_weighted_unsplit_patches_per_kcycle,2000
+tpr_wb,bench_workload_window_end_ns,5187
+tpr_wb,bench_workload_window_start_ns,483
+tpr_wb,cell_area_um2,11629.9
+tpr_wb,core_area_um2,32352.2
+tpr_wb,die_area_um2,33939
+tpr_wb,excepted_endpoints,0
+tpr_wb,exceptions,2
+tpr_wb,hold_slack_ns,0.009894
+tpr_wb,period_ns,1.176
+tpr_wb,power_mw,141.967
+tpr_wb,setup_slack_ns,0.004285
+tpr_wb,synth_cells,72033
+tpr_wb,timed_endpoints,49228
+tpr_wb,wire_length_um,703547

@@ -28,10 +28,11 @@ from the mean arrival at SS (58.8 allowed), and static IR drop is 2.26% on `VDD`
 figures rest on the SRAM macros' typical-only views and are estimates.
 
 The weighted-balancing revision `tpr_wb` is **not signed off**. Run 17 routed it in the base's outline and
-pins with no violation, and its sign-off shows the same ports, pins and outline as the base (`frozen`), setup
-+10.6 ps at SS and hold +9.9 ps at FF. It misses the slew limit on five pins of one net (359.5 ps against
-320), and sits at 58% utilization, above the 54% for which the outline was sized (run 18 gives the cause).
-Its sign-off had not finished when this was written; `signoff/pending` lists what failed.
+pins with no violation. Its whole sign-off passes 27 groups, among them `frozen` (the base's ports, pins and
+outline), IR (2.46%) and DRC, with setup +4.3 ps at SS and hold +9.9 ps at FF. It fails on slew, five pins
+of one net at 359.5 ps against 320, and failed structure on a constant output missing from the configuration,
+since added. It sits at 58% utilization, above the 54% for which the outline was sized, so `check_cells`
+fails (run 18 gives the cause). `signoff/pending` lists the slew miss.
 
 ## Targets and results
 
@@ -41,16 +42,16 @@ from the flow's own reports on estimated parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, runs 15 and 17) | +10.6 ps at SS (sign-off, run 17) | 15, 17 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, runs 15 and 17) | +4.3 ps at SS (sign-off, run 17) | 15, 17 |
 | Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, runs 15 and 17) | +9.9 ps at FF in shift, +14.8 in function (sign-off, run 17) | 15, 17 |
 | Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, run 15) | 5 pins of one net over, worst 359.5 ps against 320 (sign-off, run 17) | 15, 17 |
 | Clock slew | 60 ps at TT | 48.8 ps (sign-off, run 15) | 51.4 ps at SS at the tree stage (run 16) | 15, 16 |
 | Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, run 15) | 45.7 ps at SS on global-route estimates (run 16) | 15, 16 |
-| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 15) | not run | 15 |
+| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 15) | 2.46% worst rail (sign-off, run 17) | 15, 17 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, runs 15 and 17) | 58% (final database, run 17) | 15, 17 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, runs 15 and 17) | 58.0%, `check_cells` fails (run 17) | 15, 17 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
