@@ -99,8 +99,8 @@ Setup is +4.3 ps (``in_valid[1]`` to ``u_intake.head[8]``), hold +9.9 ps at FF i
 2.46% on the worst rail, clock slew 42.9 ps, port registers 51.8 ps, 141.97 mW, 11,629.9 um2 of cells and
 703,547 um of wire, all from the sign-off's figures. ``frozen`` shows the base's ports, pins and outline.
 
-Of the own checks, ``check_scan_shift`` (16 chains) and ``check_four_state`` passed, and ``check_cells``
-failed:
+Of the own checks, ``check_scan_shift`` (16 chains), ``check_four_state``, ``check_port_clocks`` (51.4 ps)
+and ``check_m7_tracks`` passed, and ``check_cells`` failed:
 
 .. code-block:: text
 
@@ -109,8 +109,8 @@ failed:
 
 The layout picture of ``tpr_wb``'s final database is ``runs/img/tpr_wb_run17_routed.png``.
 
-Not yet run
------------
+Not run
+-------
 
-At the time of this record ``tpr_wb``'s ``check_port_clocks`` and ``check_m7_tracks`` were still running, and
-neither revision's ``signoff run --release`` had been run.
+The make ended at 10:03 with exit 2, from ``tpr_wb``'s sign-off and ``check_cells``, after 6 h 49 min.
+Neither revision's ``signoff run --release`` has been run, and release 1.0 is not stated.

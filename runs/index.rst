@@ -163,6 +163,15 @@ the figure was not taken.
      - 0
      - 0 (detailed route)
      - 18,753 (58%)
+   * - 17
+     - release run, both revisions from a clean clone of c1027c8
+     - sign-off: ``tpr`` PASS, ``tpr_wb`` FAIL (slew, structure)
+     - +7.5 (``tpr``), +4.3 (``tpr_wb``)
+     - 0
+     - +6.7, +9.9
+     - 0
+     - 0
+     - 16,654 (52.1%), 18,559 (58.0%)
 
 Records
 -------
