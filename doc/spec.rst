@@ -356,7 +356,12 @@ finished congestion. Run 14's congestion iterations had taken ten clock nets up 
 routed port registers lay 102.7 ps from the mean arrival at SS; with the reroute, run 15's lay 55.4 ps.
 
 On the routed database the ECO repairs slew, capacitance, setup (10 ps margin) and hold (10 ps margin) on the
-extracted wires, and a second pass repairs hold at SS and FF together with hold on the generated clocks and
+extracted wires. The slew repair buffers a net by its Steiner tree, so a net routed far longer than its tree
+keeps its slew; every net with a load pin still over the limit less 5% on the extracted wires after it is given
+one buffer at the centre of those pins. Run 17's ``tpr_wb`` had one such net, a repair buffer's net routed over
+about 220 um for a pin box of 59 by 75 um, with five pins at up to 365.6 ps at SS; ``tpr`` had none. The 5%
+covers the ECO route, which moved the slew of the pins whose nets it left alone by up to +2.8% in run 17. A
+second pass repairs hold at SS and FF together with hold on the generated clocks and
 the shift mode's port budgets (every data port at 0 ps from the mean clock arrival), which no earlier session
 times. The ECO route then routes the whole block again from its guides: routing only the ECO's nets had
 crashed the router in runs 10 and 14.
