@@ -172,6 +172,42 @@ the figure was not taken.
      - 0
      - 0
      - 16,654 (52.1%), 18,559 (58.0%)
+   * - 18
+     - ``tpr_wb``, two exact restructurings of the weighted pick
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - -112 um2 of cells, flat synthesis
+   * - 19
+     - as run 17, ECO buffers nets left over the slew limit (54770da)
+     - ECO to sign-off: ``tpr`` PASS, ``tpr_wb`` FAIL only on its spent pending row
+     - +7.5 (``tpr``), +4.9 (``tpr_wb``)
+     - 0
+     - +6.7, +10.1
+     - 0
+     - 0
+     - 16,654 (52.1%), 18,559 (58.0%)
+   * - 20
+     - ``tpr_wb``, synthesis's buffers removed before placement
+     - hold repair
+     - +12.4 (placement estimates)
+     - 0
+     - +15.0
+     - --
+     - --
+     - 18,369 (57.4%)
+   * - 21
+     - ``tpr_wb``, logic mapped for area
+     - repair, stopped by its time-out
+     - -150.7 (placement estimates)
+     - -29,897
+     - --
+     - --
+     - --
+     - 16,017 (50.1%), after detailed placement
 
 Records
 -------
@@ -195,3 +231,6 @@ Records
    16_wb_global_route
    17_release
    18_wb_area
+   19_wb_slew
+   20_wb_synth_buffers
+   21_wb_area_mapping
