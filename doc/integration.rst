@@ -9,8 +9,9 @@ given in the interface document, and the plan behind the figures below in the sp
 The base revision's figures from layout in these notes come from run 15's whole sign-off, and rest on the SRAM
 macros' typical-only views, so they are estimates. Older figures name their run. Run 10 derived the outline
 again, 161.568 x 210.060 um in place of run 08's 164.16 x 213.30 um, and the pins and outline given here are
-run 10's, which every later run of both revisions keeps. ``tpr_wb`` has reached global route in this outline
-with the current scripts (run 16) and is not signed off; its open items stand in the sign-off pending list.
+run 10's, which every later run of both revisions keeps. ``tpr_wb`` was signed off in this outline with the
+same pins in run 19 (SIGNOFF PASS, setup +4.9 ps at SS, hold +10.1 ps at FF, IR drop 2.46%); it sits at 58.0%
+utilization, above the 54% for which the outline was sized, which changes nothing at its boundary.
 
 Placement
 ---------

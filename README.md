@@ -10,29 +10,32 @@ base revision `tpr` and the weighted-balancing revision `tpr_wb`, selected by `R
 
 ![routed layout of run 15, standard cells in green, filler cells left out](runs/img/tpr_run15_routed.png)
 
-The picture of `tpr_wb` (run 17) is `runs/img/tpr_wb_run17_routed.png`.
+The picture of `tpr_wb` (run 19) is `runs/img/tpr_wb_run19_routed.png`.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, `design_review.rst`,
 `models.rst`, `verification.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-Release 1.0 is not stated, because `tpr_wb` is not signed off.
+Both revisions are **signed off**. Release 1.0 is not yet stated: it waits for the release run of both
+revisions from a clean checkout of the current scripts (run 22, under way), whose figures the README will then
+be checked against.
 
-The base revision `tpr` is **signed off**. Run 17, one `make -j 2 signoff` from a clean clone of commit
-c1027c8 into an empty build folder, rebuilt it byte for byte as run 15 (final DEF and netlist identical, GDS
-equal apart from its dates) and gave SIGNOFF PASS in its whole `signoff run signoff/tpr.toml` (both modes,
-SS, TT and FF, on the final GDS), with every own check passing. Setup is +7.5 ps at SS, hold +6.7 ps at FF,
-no slew or capacitance pin is over its limit, clock slew is 48.8 ps at TT, the port registers lie 55.4 ps
-from the mean arrival at SS (58.8 allowed), and static IR drop is 2.26% on `VDD` and 2.72% on `VSS`. These
-figures rest on the SRAM macros' typical-only views and are estimates.
+The base revision `tpr` gave SIGNOFF PASS in its whole `signoff run signoff/tpr.toml` (both modes, SS, TT and
+FF, on the final GDS) in runs 15, 17 and 19, with every own check passing. Run 17 rebuilt it from a clean
+clone of commit c1027c8 byte for byte as run 15, and run 19, at commit 54770da, kept that database, its ECO
+stage giving a byte-identical result. Setup is +7.5 ps at SS, hold +6.7 ps at FF, no slew or capacitance pin
+is over its limit, clock slew is 48.8 ps at TT, the port registers lie 55.4 ps from the mean arrival at SS
+(58.8 allowed), and static IR drop is 2.26% on `VDD` and 2.72% on `VSS`.
 
-The weighted-balancing revision `tpr_wb` is **not signed off**. Run 17 routed it in the base's outline and
-pins with no violation. Its whole sign-off passes 27 groups, among them `frozen` (the base's ports, pins and
-outline), IR (2.46%) and DRC, with setup +4.3 ps at SS and hold +9.9 ps at FF. It fails on slew, five pins
-of one net at 359.5 ps against 320, and failed structure on a constant output missing from the configuration,
-since added. It sits at 58% utilization, above the 54% for which the outline was sized, so `check_cells`
-fails (run 18 gives the cause). `signoff/pending` lists the slew miss.
+The weighted-balancing revision `tpr_wb` gave SIGNOFF PASS in its whole `signoff run signoff/tpr_wb.toml` in
+run 19 (30 groups passed, `frozen` among them: the base's ports, pins and outline), after the ECO stage was
+given a buffer for nets that its slew repair cannot see (run 17 had failed on five pins of one such net).
+Setup is +4.9 ps at SS, hold +10.1 ps at FF, the worst slew 262.5 ps against 320, and IR drop 2.46%. Its own
+checks pass except `check_cells`: it sits at 58.0% utilization, above the 54% for which the outline was
+sized, and three attempts (runs 18, 20 and 21) did not bring it down; it stays open below.
+
+All figures rest on the SRAM macros' typical-only views and are estimates.
 
 ## Targets and results
 
@@ -42,27 +45,27 @@ from the flow's own reports on estimated parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, runs 15 and 17) | +4.3 ps at SS (sign-off, run 17) | 15, 17 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, runs 15 and 17) | +9.9 ps at FF in shift, +14.8 in function (sign-off, run 17) | 15, 17 |
-| Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, run 15) | 5 pins of one net over, worst 359.5 ps against 320 (sign-off, run 17) | 15, 17 |
-| Clock slew | 60 ps at TT | 48.8 ps (sign-off, run 15) | 51.4 ps at SS at the tree stage (run 16) | 15, 16 |
-| Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, run 15) | 45.7 ps at SS on global-route estimates (run 16) | 15, 16 |
-| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 15) | 2.46% worst rail (sign-off, run 17) | 15, 17 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, runs 15, 17 and 19) | +4.9 ps at SS (sign-off, run 19) | 15, 19 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, runs 15, 17 and 19) | +10.1 ps at FF (sign-off, run 19) | 15, 19 |
+| Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, run 15) | none over; worst slew 262.5 ps at SS (sign-off, run 19; run 17 had 5 pins over) | 15, 19 |
+| Clock slew | 60 ps at TT | 48.8 ps (sign-off, run 15) | 44.5 ps (sign-off, run 19) | 15, 19 |
+| Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, run 15) | 50.9 ps (sign-off, run 19); 50.5 ps at SS (`check_port_clocks`, run 19) | 15, 19 |
+| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 15) | 2.46% worst rail (sign-off, runs 17 and 19) | 15, 19 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, runs 15 and 17) | 58.0%, `check_cells` fails (run 17) | 15, 17 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, runs 15 and 17) | 58.0%, `check_cells` fails (runs 17 and 19); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 15, 19 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
-| Scan | 16 chains within 5%, shift through every chain | 16 chains of 645 to 646 flops shift through (`check_scan_shift`, run 15's final netlist) | 16 chains of 670 to 671 (run 16, scan order) | 15, 16 |
-| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 15) | not run | 15 |
-| SLVT share | <= 28% of cells | 2.0% (`check_cells`, run 15 final) | 2.9% after global route (run 16) | 15, 16 |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 15) | not run | 15 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (runs 15 and 17) | equivalence, crossings, LVS, grid and frozen pins pass; structure failed on a missing allow entry, since added (run 17) | 15, 17 |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains of 645 to 646 flops shift through (`check_scan_shift`, run 15's final netlist) | 16 chains shift through (`check_scan_shift`, run 19's final netlist) | 15, 19 |
+| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 15) | none (`check_four_state`, run 19) | 15, 19 |
+| SLVT share | <= 28% of cells | 2.0% (`check_cells`, run 15 final) | 2.9% (`check_cells`, run 19 final) | 15, 19 |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 15) | the same (`check_m7_tracks`, run 19) | 15, 19 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (runs 15, 17 and 19) | pass, frozen pins included (run 19) | 15, 19 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15 and 17) | not signed off (run 17) | 15, 17 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17 and 19) | SIGNOFF PASS (run 19) | 15, 19 |
 
 | Run | Made by the scripts of | Record |
 |---|---|---|
@@ -73,6 +76,8 @@ from the flow's own reports on estimated parasitics, as marked.
 | 16 | ffe8355 to hold repair, d162731 global route, 295597b after it | 11e5505, 29d7c74 |
 | 17 | c1027c8, from a clean clone | b3e6d2e |
 | 18 | 0928c19 (synthesis only) | 09d1477 |
+| 19 | 54770da from the ECO, sign-off of `tpr_wb` again at b41200a | 33ae5cf |
+| 20, 21 | scratch changes on 54770da, given in their records | 33ae5cf |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -98,16 +103,23 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Release 1.0 is not stated: `tpr_wb` is not signed off. Its slew miss is five pins of `net21519`, 359.5 ps
-  against 320, on a repair buffer 75 to 100 um from its loads. The ECO's slew repair, 25% inside the limit,
-  ran before the ECO route routed every net again, and why it left this net has not been found.
-- `tpr_wb` at 58% utilization against 54%: its added logic is 23.9% of the base's at synthesis, against the 8%
-  on which the outline was sized, and the one-cycle weighted pick needs most of it (run 18). Two exact
-  restructurings measured -112 um2 of the 1,300 um2 needed and were not taken.
+- Release 1.0 is not stated until the release run of both revisions from a clean checkout (run 22, from commit
+  b41200a, under way) has finished, its figures have been compared with these, and `signoff run --release`
+  has been run on each revision.
+- `tpr_wb` at 58.0% utilization against 54% (`check_cells` fails). Its added logic is 23.9% of the base's at
+  synthesis, against the 8% on which the outline was sized, and the 54% allows 10,541 um2 of cells and taps
+  beside the macros, against 11,825 um2 in run 19. Three attempts missed: two exact restructurings of the
+  weighted pick, -112 um2 at synthesis (run 18); synthesis's fanout buffers removed before placement, -15 um2
+  at hold repair (run 20); the logic mapped for area, 50.1% after placement, but the weighted pick loop then
+  missed the period by 275 ps and the repair left it 150.7 ps short after an hour (run 21). The limit is the
+  one-cycle weighted pick, whose delay-mapped logic is the difference.
 - 48 buffers on the clock tree (30 leaf buffers, 17 delay buffers and one repair buffer) drive nothing in run
   15's final database, left without sinks after the clock-tree stage moved their registers and macro clock
   pins to leaves of their own. They load their parent nets and serve no function, and the flow does not yet
   remove them.
+- The ECO's buffer for a net that its slew repair leaves over the limit is placed at the centre of the
+  over-limit loads and judged again only by the sign-off: no stage re-reads the new nets' slew on extracted
+  wires before it. In run 19 it took one net of `tpr_wb` to 60.1 ps.
 - Port registers: 55.4 ps at SS in run 15's sign-off, 3.4 ps inside the limit. The latest registers sit
   behind cloned gates that keep two buffer levels of their own.
 - The worst setup path (+7.5 ps) carries two hold buffers ahead of a constant-store macro's address pin.
