@@ -143,3 +143,17 @@ The own checks on the same database (run in the first pass) passed, except ``che
 
 The figures rest on the SRAM macros' typical-only views and are estimates. The layout picture is
 ``runs/img/tpr_wb_run19_routed.png``.
+
+Release bars on run 19's tpr_wb
+-------------------------------
+
+``signoff run signoff/tpr_wb.toml --release -j 4`` on the same files at commit b41200a, before the release
+run, gave:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tpr_wb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+This is not the release verdict, which comes from the release run of both revisions from a clean checkout.
+``--release`` was not run on ``tpr`` here.
