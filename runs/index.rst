@@ -208,6 +208,15 @@ the figure was not taken.
      - --
      - --
      - 16,017 (50.1%), after detailed placement
+   * - 22
+     - both revisions from a clean clone of b41200a
+     - ``tpr``'s sign-off, stopped after its ``equiv`` group; build folder lost with the host
+     - --
+     - --
+     - --
+     - --
+     - --
+     - final DEF of each revision byte-identical to run 19's
 
 Records
 -------
@@ -234,3 +243,4 @@ Records
    19_wb_slew
    20_wb_synth_buffers
    21_wb_area_mapping
+   22_release
