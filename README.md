@@ -18,8 +18,9 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, 
 ## Status
 
 Both revisions are **signed off**. Release 1.0 is not yet stated: it waits for the release run of both
-revisions from a clean checkout of the current scripts (run 22, under way), whose figures the README will then
-be checked against.
+revisions from a clean checkout of the current scripts, whose figures the README will then be checked
+against. Run 22 rebuilt both revisions from a clean clone of b41200a to GDS and views identical to run 19's,
+but was stopped in the sign-off and its build folder was lost; run 23 repeats it from an empty folder.
 
 The base revision `tpr` gave SIGNOFF PASS in its whole `signoff run signoff/tpr.toml` (both modes, SS, TT and
 FF, on the final GDS) in runs 15, 17 and 19, with every own check passing. Run 17 rebuilt it from a clean
@@ -78,6 +79,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 18 | 0928c19 (synthesis only) | 09d1477 |
 | 19 | 54770da from the ECO, sign-off of `tpr_wb` again at b41200a | 33ae5cf |
 | 20, 21 | scratch changes on 54770da, given in their records | 33ae5cf |
+| 22 | b41200a, from a clean clone; stopped in the sign-off | b0ea82f |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -103,8 +105,8 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Release 1.0 is not stated until the release run of both revisions from a clean checkout (run 22, from commit
-  b41200a, under way) has finished, its figures have been compared with these, and `signoff run --release`
+- Release 1.0 is not stated until the release run of both revisions from a clean checkout (run 23, from commit
+  b41200a, under way; run 22 was stopped in the sign-off) has finished, its figures have been compared with these, and `signoff run --release`
   has been run on each revision.
 - `tpr_wb` at 58.0% utilization against 54% (`check_cells` fails). Its added logic is 23.9% of the base's at
   synthesis, against the 8% on which the outline was sized, and the 54% allows 10,541 um2 of cells and taps
