@@ -217,6 +217,15 @@ the figure was not taken.
      - --
      - --
      - final DEF of each revision byte-identical to run 19's
+   * - 23
+     - both revisions from a clean clone of b41200a, on a new host
+     - under way
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records
 -------
@@ -244,3 +253,4 @@ Records
    20_wb_synth_buffers
    21_wb_area_mapping
    22_release
+   23_release
