@@ -219,13 +219,13 @@ the figure was not taken.
      - final DEF of each revision byte-identical to run 19's
    * - 23
      - both revisions from a clean clone of b41200a, on a new host
-     - under way
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
+     - sign-off and release bars: ``tpr`` PASS, ``tpr_wb`` PASS (release 1.0)
+     - +7.5 (``tpr``), +4.9 (``tpr_wb``)
+     - 0
+     - +6.7, +10.1
+     - 0
+     - 0
+     - 16,654 (52.1%), 18,559 (58.0%)
 
 Records
 -------
