@@ -6,11 +6,13 @@ the base revision ``tpr`` and the weighted-balancing revision ``tpr_wb``, which 
 pins and the same cell name ``tpr``, so either can be dropped into the same slot. The behaviour at the ports is
 given in the interface document, and the plan behind the figures below in the specification.
 
-The base revision's figures from layout in these notes come from run 15's whole sign-off, and rest on the SRAM
-macros' typical-only views, so they are estimates. Older figures name their run. Run 10 derived the outline
+The base revision's figures from layout in these notes come from run 15's whole sign-off, which the release
+run of both revisions (run 23, release 1.0) repeated figure for figure, and rest on the SRAM macros'
+typical-only views, so they are estimates. Older figures name their run. Run 10 derived the outline
 again, 161.568 x 210.060 um in place of run 08's 164.16 x 213.30 um, and the pins and outline given here are
 run 10's, which every later run of both revisions keeps. ``tpr_wb`` was signed off in this outline with the
-same pins in run 19 (SIGNOFF PASS, setup +4.9 ps at SS, hold +10.1 ps at FF, IR drop 2.46%); it sits at 58.0%
+same pins in run 19 and again in run 23 (SIGNOFF PASS, setup +4.9 ps at SS, hold +10.1 ps at FF, IR drop
+2.46%); it sits at 58.0%
 utilization, above the 54% for which the outline was sized, which changes nothing at its boundary.
 
 Placement

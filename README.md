@@ -17,20 +17,22 @@ The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, 
 
 ## Status
 
-Both revisions are **signed off**. Release 1.0 is not yet stated: it waits for the release run of both
-revisions from a clean checkout of the current scripts, whose figures the README will then be checked
-against. Run 22 rebuilt both revisions from a clean clone of b41200a to GDS and views identical to run 19's,
-but was stopped in the sign-off and its build folder was lost; run 23 repeats it from an empty folder.
+Both revisions are **signed off**, and this is **release 1.0**, whose design files and figures are those of
+commit b41200a. Run 23, one `make -j 2 signoff` in a clean clone of that commit, rebuilt both revisions to
+GDS and views and gave SIGNOFF PASS in the whole sign-off of each, with every own check passing except
+`tpr_wb`'s utilization (58.0% against 54%, open below). `signoff run --release` then passed on each revision
+(run 23). Every figure below that run 23 measured came out as before. Run 22, the first try of that release
+run, was stopped in the sign-off and its build folder lost.
 
 The base revision `tpr` gave SIGNOFF PASS in its whole `signoff run signoff/tpr.toml` (both modes, SS, TT and
-FF, on the final GDS) in runs 15, 17 and 19, with every own check passing. Run 17 rebuilt it from a clean
+FF, on the final GDS) in runs 15, 17, 19 and 23, with every own check passing. Run 17 rebuilt it from a clean
 clone of commit c1027c8 byte for byte as run 15, and run 19, at commit 54770da, kept that database, its ECO
 stage giving a byte-identical result. Setup is +7.5 ps at SS, hold +6.7 ps at FF, no slew or capacitance pin
 is over its limit, clock slew is 48.8 ps at TT, the port registers lie 55.4 ps from the mean arrival at SS
 (58.8 allowed), and static IR drop is 2.26% on `VDD` and 2.72% on `VSS`.
 
 The weighted-balancing revision `tpr_wb` gave SIGNOFF PASS in its whole `signoff run signoff/tpr_wb.toml` in
-run 19 (30 groups passed, `frozen` among them: the base's ports, pins and outline), after the ECO stage was
+runs 19 and 23 (30 groups passed, `frozen` among them: the base's ports, pins and outline), after the ECO stage was
 given a buffer for nets that its slew repair cannot see (run 17 had failed on five pins of one such net).
 Setup is +4.9 ps at SS, hold +10.1 ps at FF, the worst slew 262.5 ps against 320, and IR drop 2.46%. Its own
 checks pass except `check_cells`: it sits at 58.0% utilization, above the 54% for which the outline was
@@ -46,27 +48,27 @@ from the flow's own reports on estimated parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, runs 15, 17 and 19) | +4.9 ps at SS (sign-off, run 19) | 15, 19 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, runs 15, 17 and 19) | +10.1 ps at FF (sign-off, run 19) | 15, 19 |
-| Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, run 15) | none over; worst slew 262.5 ps at SS (sign-off, run 19; run 17 had 5 pins over) | 15, 19 |
-| Clock slew | 60 ps at TT | 48.8 ps (sign-off, run 15) | 44.5 ps (sign-off, run 19) | 15, 19 |
-| Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, run 15) | 50.9 ps (sign-off, run 19); 50.5 ps at SS (`check_port_clocks`, run 19) | 15, 19 |
-| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 15) | 2.46% worst rail (sign-off, runs 17 and 19) | 15, 19 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, runs 15, 17, 19 and 23) | +4.9 ps at SS (sign-off, runs 19 and 23) | 15, 19, 23 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, runs 15, 17, 19 and 23) | +10.1 ps at FF (sign-off, runs 19 and 23) | 15, 19, 23 |
+| Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, runs 15 and 23) | none over; worst slew 262.5 ps at SS (sign-off, runs 19 and 23; run 17 had 5 pins over) | 15, 19, 23 |
+| Clock slew | 60 ps at TT | 48.8 ps (sign-off, runs 15 and 23) | 44.5 ps (sign-off, runs 19 and 23) | 15, 19, 23 |
+| Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, runs 15 and 23) | 50.9 ps (sign-off, runs 19 and 23); 50.5 ps at SS (`check_port_clocks`, runs 19 and 23) | 15, 19, 23 |
+| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, runs 15 and 23) | 2.46% worst rail (sign-off, runs 17, 19 and 23) | 15, 19, 23 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, runs 15 and 17) | 58.0%, `check_cells` fails (runs 17 and 19); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 15, 19 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, runs 15, 17 and 23) | 58.0%, `check_cells` fails (runs 17, 19 and 23); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 15, 19, 23 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
-| Scan | 16 chains within 5%, shift through every chain | 16 chains of 645 to 646 flops shift through (`check_scan_shift`, run 15's final netlist) | 16 chains shift through (`check_scan_shift`, run 19's final netlist) | 15, 19 |
-| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 15) | none (`check_four_state`, run 19) | 15, 19 |
-| SLVT share | <= 28% of cells | 2.0% (`check_cells`, run 15 final) | 2.9% (`check_cells`, run 19 final) | 15, 19 |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 15) | the same (`check_m7_tracks`, run 19) | 15, 19 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (runs 15, 17 and 19) | pass, frozen pins included (run 19) | 15, 19 |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains of 645 to 646 flops shift through (`check_scan_shift`, final netlists of runs 15 and 23) | 16 chains shift through (`check_scan_shift`, final netlists of runs 19 and 23) | 15, 19, 23 |
+| Four-state control outputs after reset | none unknown | none (`check_four_state`, runs 15 and 23) | none (`check_four_state`, runs 19 and 23) | 15, 19, 23 |
+| SLVT share | <= 28% of cells | 2.0% (`check_cells`, runs 15 and 23, final) | 2.9% (`check_cells`, runs 19 and 23, final) | 15, 19, 23 |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, runs 15 and 23) | the same (`check_m7_tracks`, runs 19 and 23) | 15, 19, 23 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (runs 15, 17, 19 and 23) | pass, frozen pins included (runs 19 and 23) | 15, 19, 23 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17 and 19) | SIGNOFF PASS (run 19) | 15, 19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19 and 23), release bars passed (run 23) | SIGNOFF PASS (runs 19 and 23), release bars passed (run 23) | 15, 19, 23 |
 
 | Run | Made by the scripts of | Record |
 |---|---|---|
@@ -80,6 +82,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 19 | 54770da from the ECO, sign-off of `tpr_wb` again at b41200a | 33ae5cf |
 | 20, 21 | scratch changes on 54770da, given in their records | 33ae5cf |
 | 22 | b41200a, from a clean clone; stopped in the sign-off | b0ea82f |
+| 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -105,9 +108,6 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Release 1.0 is not stated until the release run of both revisions from a clean checkout (run 23, from commit
-  b41200a, under way; run 22 was stopped in the sign-off) has finished, its figures have been compared with these, and `signoff run --release`
-  has been run on each revision.
 - `tpr_wb` at 58.0% utilization against 54% (`check_cells` fails). Its added logic is 23.9% of the base's at
   synthesis, against the 8% on which the outline was sized, and the 54% allows 10,541 um2 of cells and taps
   beside the macros, against 11,825 um2 in run 19. Three attempts missed: two exact restructurings of the
@@ -152,4 +152,4 @@ it.
 | `make own-checks`, `make own-checks-negative` | the project's own checks on the latest database, and each of them on broken inputs |
 
 `build/` is not committed. Each stage is rerun only when the content of its inputs or settings changes.
-Detailed routing and the ECO route run on twelve threads and hold up to 31 GB (runs 14 and 15), so nothing else heavy should run beside them.
+Detailed routing and the ECO route run on twelve threads and hold up to 34.3 GB (run 23), so nothing else heavy should run beside them.
