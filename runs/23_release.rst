@@ -117,7 +117,9 @@ Release bars
 
 ``signoff run --release -j 4`` was run on each revision in the same clone, in an output folder of its own,
 once the revision's final database and views existed and no router was running. ``tpr_wb``'s ran from 03:32
-to 04:06, beside ``tpr``'s recorded sign-off, and compared its figures with those recorded in run 19:
+to 04:06, beside ``tpr``'s recorded sign-off. Its record check read ``signoff.csv`` as commit b41200a holds
+it, with the ``tpr_wb`` figures that run 17 recorded (setup +4.3 ps, hold +9.9 ps against this run's +4.9 and
++10.1 ps), since ``make``'s recorded sign-off had not yet rewritten them:
 
 .. code-block:: text
 
