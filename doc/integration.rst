@@ -348,9 +348,53 @@ each the larger of the rise and fall figures, clock-to-output at a 5 fF load:
      - 180.6, 56.2
 
 The hold figures include the block's clock insertion delay, which the chip's clock tree must allow for. This
-reading is not part of ``make``. No check in ``make`` reads the Liberty files, the SPEF files or the SDC
-copies, and no check has read the GDS or the netlist in ``build/<revision>/views``. Those two are byte copies
-of the final files, which sign-off (the GDS) and ``check_scan_shift`` (the netlist) read.
+reading of the arcs is not part of ``make``.
+
+``make views`` ends with ``check_abstract`` and ``check_views``. ``check_views`` reads the netlist, the
+abstract, the three timing models, the three SPEF files and the two SDC copies, and fails unless all of the
+following hold:
+
+- Every view has exactly the netlist's ports, with the same directions. The abstract also has ``VDD`` and
+  ``VSS`` as supplies, and the models have them as pins without arcs.
+- Each model holds the one cell ``tpr``, in the library named for its revision and corner.
+- Every input has setup and hold arcs to ``clk`` and every output a clock-to-output arc from it. The only
+  pins allowed to lack them are the scan enable, which the functional mode holds, inputs that the netlist
+  does not read, and outputs that it drives from a tie cell.
+- Every entry of every clock-to-output and clock-tree table is smaller at TT than at SS, and smaller at FF
+  than at TT. A fast model written with the slow corner loaded fails here.
+- Each SPEF names the design and its ports, describes only nets of the netlist, and has parasitics for every
+  timed port.
+- The SDC copies equal the block's constraints.
+
+``make test_check_views`` gives the check eight copies of the views, each with one view broken (the slow
+model under the fast model's name, a renamed library, a missing pin, a missing setup or clock-to-output arc,
+a pin of the wrong direction in the abstract, a port missing from a SPEF and an edited SDC copy), and the
+check rejects each with its reason. On the views of run 23 it passed for both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tpr``
+     - ``tpr_wb``
+   * - ports, unread inputs, outputs driven by a tie cell
+     - 2,011, 24, 4
+     - 2,011, 6, 3
+   * - pins without arcs in each model
+     - 29
+     - 10
+   * - tables compared, SS against TT and TT against FF
+     - 2,564 each
+     - 2,566 each
+   * - largest clock-to-output at 92 fF, SS, TT, FF (ps)
+     - 865.6, 608.6, 462.8
+     - 908.0, 642.8, 493.8
+   * - nets in each SPEF
+     - 71,878
+     - 89,138
+
+No check has read the GDS in ``build/<revision>/views``. It is a byte copy of the final GDS, which sign-off
+reads, and the netlist there is a byte copy of the one that ``check_scan_shift`` reads.
 
 In run 15's view sessions, each SPEF read back leaves 754 drivers without parasitics, because they drive no wire:
 666 are the clock tree's balancing loads (``clkload*``), whose outputs are unconnected by design, 16 are the

@@ -202,9 +202,9 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib 
 ABSTRACT_CHECK = CHECK_DB=$(FINAL).odb timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
   scripts/check_abstract
 
-.PHONY: check_abstract test_check_abstract
+.PHONY: check_abstract test_check_abstract check_views test_check_views
 
-views: $(VIEW_FILES) check_abstract
+views: $(VIEW_FILES) check_abstract check_views
 
 define views_session
 	@mkdir -p $(LOGS) $(REPORTS) $(VIEWS)
@@ -252,6 +252,31 @@ test_check_abstract: $(VIEWS)/$(DESIGN).lef
 	  sed -f $$case $< > $$broken; \
 	  if cmp -s $< $$broken; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
 	  if CHECK_LEF=$$broken $(ABSTRACT_CHECK) > $$log 2>&1; then echo "$$name: check passed a bad abstract"; failed=1; \
+	  elif ! grep -qF -- "$$expected" $$log; then echo "$$name: check failed without '$$expected' (see $$log)"; failed=1; \
+	  else echo "$$name: rejected ($$expected)"; fi; \
+	done; exit $$failed
+
+# the timing models, parasitics, constraints and abstract agree with the netlist and with each other, and
+# every clock-to-output arc is faster at each faster corner
+check_views: $(VIEW_FILES)
+	timeout $(STAGE_TIMEOUT) scripts/check_views $(VIEWS) $(VIEW_LIBRARY)
+
+# each case edits one view in a folder that links the others; the check must reject every case, with the
+# reason after '# expect:'
+VIEWS_CASES := $(sort $(wildcard tests/cases/check_views/*.sed))
+test_check_views: $(VIEW_FILES)
+	@mkdir -p $(BUILD)/cases/check_views
+	@failed=0; test -n "$(VIEWS_CASES)" || { echo "no cases in tests/cases/check_views"; failed=1; }; \
+	for case in $(VIEWS_CASES); do \
+	  name=$$(basename $$case .sed); folder=$(BUILD)/cases/check_views/$$name; log=$$folder.log; \
+	  file=$$(sed -n 's/^# file: //p' $$case); from=$$(sed -n 's/^# from: //p' $$case); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  for view in $(VIEWS)/*; do ln -s $$(realpath $$view) $$folder/; done; \
+	  rm -f $$folder/$$file; sed -f $$case $(VIEWS)/$${from:-$$file} > $$folder/$$file; \
+	  if cmp -s $(VIEWS)/$$file $$folder/$$file; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
+	  if timeout $(STAGE_TIMEOUT) scripts/check_views $$folder $(VIEW_LIBRARY) > $$log 2>&1; then \
+	    echo "$$name: check passed bad views"; failed=1; \
 	  elif ! grep -qF -- "$$expected" $$log; then echo "$$name: check failed without '$$expected' (see $$log)"; failed=1; \
 	  else echo "$$name: rejected ($$expected)"; fi; \
 	done; exit $$failed

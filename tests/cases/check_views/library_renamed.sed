@@ -1,0 +1,3 @@
+# file: tpr_tt.lib
+# expect: library
+s/^library (\(.*\)_tt)/library (\1_typical)/

@@ -127,8 +127,10 @@ it will sit above 54% in this outline.
 - The worst setup path (+7.5 ps) carries two hold buffers ahead of a constant-store macro's address pin.
 - Shift-mode hold: no stage before the ECO times the shift mode's port budgets; the ECO hold pass does, at two
   corners, and so also repairs some generated-clock hold misses that the sign-off does not see.
-- The Liberty, SPEF and SDC views are read by no check in `make`. The views of run 15 were built by `make
-  views`, and its Liberty files were read in OpenSTA outside `make` (the integration notes give the arcs).
+- No check reads the GDS in the views folder, a byte copy of the final GDS that sign-off reads. The other
+  views are read by `check_abstract` and `check_views` at the end of `make views`; `check_views` was added
+  after release 1.0 and passed on run 23's views of both revisions. No check compares a timing model's arcs
+  with flat timing of the netlist and SPEF.
 
 ## Tools
 
@@ -145,7 +147,8 @@ it.
 | `make ci` | the test command (`.ci/run` runs it at `-j 3`): sign-off of lock, design, bench, mutants and coverage for both revisions; the base's flow through global placement and scan stitching; the early sign-off on the placed database; the floorplan and scan check, and its check on broken inputs |
 | `make synth`, `make floorplan`, ..., `make place`, `make global_route`, `make gds` | the flow stage by stage, into `build/$(REVISION)/` |
 | `make ... REVISION=tpr_wb` | the same for the weighted-balancing revision, into `build/tpr_wb/` |
-| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, from the final database |
+| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, from the final database, then `check_abstract` and `check_views` on them |
+| `make test_check_abstract`, `make test_check_views` | each view check on broken copies of the views |
 | `make model` | the Murphi models (outside CI) |
 | `make -j 2 signoff` | both revisions from a clean checkout: every stage to GDS, ECO included, and the views of each, then the whole `signoff run` of each and the project's own checks on each; routers and sign-off runs take turns, because no two fit the machine's memory at once |
 | `make signoff-tpr`, `make signoff-tpr_wb` | the same for one revision (`tpr_wb`'s sign-off needs the base's final database, so it builds the base too) |
