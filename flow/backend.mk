@@ -170,7 +170,7 @@ $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call openroad_stage,eco_route,$(BUILD)/eco_hold.odb)
 
 # final database with its DEF, netlist, parasitics and constraints beside it
-$(STAMPS)/finish.sha: flow/finish.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_route.odb $(FUNC_SDC) FORCE
+$(STAMPS)/finish.sha: flow/finish.tcl flow/finish_limits.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_route.odb $(FUNC_SDC) FORCE
 	$(call stamp,$(SETTINGS))
 $(FINAL).odb: private CORNERS = $(SIGNOFF_CORNERS)
 $(FINAL).odb: $(STAMPS)/finish.sha

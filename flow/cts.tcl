@@ -341,6 +341,7 @@ estimate_parasitics -placement
 # The clock pins' slew is held to 60 ps at the typical corner, which the slow corner's limits
 # alone leave to branches of 150 um, so every clock wire is cut to a shorter length.
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+global_connect
 estimate_parasitics -placement
 
 # gated branches balanced against the free registers
@@ -449,6 +450,7 @@ dict for {gate arrivals} $branches {
 }
 puts "cts: $inserted balance buffers inserted, $moved gate clock pins moved up"
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+global_connect
 estimate_parasitics -placement
 
 # port clock gates on the tap that matches
@@ -628,6 +630,36 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "cts: $retapped port clock gate taps moved, $resized gates strengthened"
 puts "cts: $tap_drivers tap drivers strengthened and $undone taps undone to hold the slew"
+
+# clock buffers left without sinks
+# Moving the clones to their taps empties the leaf nets and delay chains that fed them, which left 48
+# buffers driving nothing in run 15's final database, each still a load on its parent net. Each is
+# removed, and its parent in turn once that has nothing left to drive.
+proc sinkless_clock_buffers {} {
+  set buffers {}
+  foreach net [[design_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || [sink_count $net] > 0} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [input_net [$driver getInst]] ne "NULL"} {
+      lappend buffers [$driver getInst]
+    }
+  }
+  return $buffers
+}
+
+set removed 0
+for {set buffers [sinkless_clock_buffers]} {[llength $buffers] > 0} {set buffers [sinkless_clock_buffers]} {
+  foreach buffer $buffers {
+    set net [output_net $buffer]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+estimate_parasitics -placement
+puts "cts: $removed clock buffers without sinks removed"
 
 # port registers balanced as a group
 # Port budgets count from the mean arrival of all registers, and every register on a port path, scan

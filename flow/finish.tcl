@@ -47,6 +47,7 @@ foreach corner $corners {
 report_corners "routed and extracted"
 report_worst_paths $::env(REPORT_DIR)/final_paths.rpt 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source [file join [file dirname [info script]] finish_limits.tcl]
 report_clock_skew -setup
 report_clock_skew -hold
 report_vt_share
