@@ -53,8 +53,10 @@ ECO_HOLD_MARGIN ?= 10
 # buffer at the loads (eco.tcl), with this cell
 ECO_SLEW_MARGIN ?= 5
 ECO_SLEW_BUFFER ?= BUFx4_ASAP7_75t_L
-# The ECO's hold pass holds the slow corner beside the fast one, so that its buffers leave setup in place.
-ECO_HOLD_CORNERS ?= slow fast
+# The ECO's hold pass runs at the fast corner alone. With the slow corner beside it, axi_clk took the slow
+# latency up to its gate, and the pass put four hold buffers on a path with 214 ps of hold to spare, which
+# left setup at -9.0 ps once routed (run 24).
+ECO_HOLD_CORNERS ?= fast
 
 # finishing and views
 FILL_CELLS ?= $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -6,10 +6,9 @@ source [file join [file dirname [info script]] eco_cells.tcl]
 # flow timed the shift mode's budgets: every data port at 0 ps of hold from the mean clock arrival at the
 # registers, the AXI4-Lite ports included, which the functional mode times on axi_clk. Run 14's sign-off
 # missed hold in shift mode at FF by 1.4 ps from s_axil_aresetn to axil_rst_n. The added budgets constrain
-# hold only. The slow corner is held too, so that the hold buffers leave setup in place; with two corners a
-# generated clock takes the slow latency up to its gate at the fast corner too, so this pass repairs some
-# hold misses that the sign-off, one corner at a time, does not see. On run 14's ECO database it read
-# -131.3 ps at FF before and +10.0 ps after, with 26 hold buffers, and setup at SS went from +7.5 to +5.3 ps.
+# hold only. The pass runs at the fast corner alone (ECO_HOLD_CORNERS), where a generated clock's latency is
+# that corner's own, so it repairs only the hold misses that the sign-off sees. Setup at SS is judged again
+# on the routed wires by the finishing stage and by the sign-off.
 read_db $::env(IN_DB)
 set_wire_parasitics
 set_dont_use $dont_use
