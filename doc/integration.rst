@@ -402,7 +402,8 @@ unread data outputs of the dispatch-queue macros, 24 are input ports that the ba
 (``s_axil_wdata[31:16]``, ``s_axil_wstrb[3:2]``, ``s_axil_awprot`` and ``s_axil_arprot``), and 48 are
 buffers on the clock tree (30 leaf buffers, 17 delay buffers and one repair buffer on a delay net) that were
 left without sinks once the clock-tree stage moved their registers and macro clock pins to leaves of their
-own. Those 48 buffers still load their parent nets and serve no function. The flow does not yet remove them.
+own. Those 48 buffers, and 54 in ``tpr_wb``, are in the views of release 1.0, where they load their parent
+nets and serve no function. Since run 24 the clock-tree stage removes them, and run 24's ``tpr`` has none.
 
 Revisions
 ---------

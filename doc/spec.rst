@@ -260,7 +260,9 @@ Every clock gate that clocks a port register, the AXI4-Lite gate aside, is clone
 of at most 12 registers, each clone placed amid its group, so that no buffer sits below it. Once the tree
 stands, each clone moves to the ungated clock net within 40 um whose arrival puts its registers nearest the
 mean arrival of all registers at SS. A tap that would take its net over the slew target is undone after its
-driver reaches the strongest size. The registers on port paths, scan chain ends included, are then balanced
+driver reaches the strongest size. A leaf or delay buffer that the moves leave with nothing to drive is then
+removed, and its parent too once that is emptied in turn (57 buffers in ``tpr`` and 60 in ``tpr_wb``, run 24).
+The registers on port paths, scan chain ends included, are then balanced
 as a group within 30 ps of the mean at SS by stronger gates and leaf buffers. Every clock net is held to
 45 ps of slew at SS on placement parasitics, which leaves room for the routed wires against the 60 ps allowed
 at TT. Without the clones, run 10's sign-off measured a port register 73.2 ps from the mean at SS, because a
@@ -361,10 +363,12 @@ keeps its slew; every net with a load pin still over the limit less 5% on the ex
 one buffer at the centre of those pins. Run 17's ``tpr_wb`` had one such net, a repair buffer's net routed over
 about 220 um for a pin box of 59 by 75 um, with five pins at up to 365.6 ps at SS; ``tpr`` had none. The 5%
 covers the ECO route, which moved the slew of the pins whose nets it left alone by up to +2.8% in run 17. A
-second pass repairs hold at SS and FF together with hold on the generated clocks and
-the shift mode's port budgets (every data port at 0 ps from the mean clock arrival), which no earlier session
-times. The ECO route then routes the whole block again from its guides: routing only the ECO's nets had
-crashed the router in runs 10 and 14.
+second pass, at FF alone, repairs hold together with hold on the generated clocks and the shift mode's port
+budgets (every data port at 0 ps from the mean clock arrival), which no earlier session times. With SS loaded
+beside FF, ``axi_clk`` took the slow latency up to its gate at FF, and the pass put four delay cells on a path
+with 214 ps of hold to spare, which left setup 9.0 ps short once routed (run 24). The ECO route then routes the whole block again from its guides: routing only the ECO's nets had
+crashed the router in runs 10 and 14. The finishing stage stops on any pin over its slew or capacitance
+limit at SS, TT or FF on the extracted wires.
 
 Resets and test
 ---------------
