@@ -148,3 +148,69 @@ with the fast corner alone has 213.7 ps of hold slack through the four cells. Th
 this database was stopped, and the hold pass now runs at the fast corner alone, as the hold stage before
 routing already does. The pass then found 81 endpoints at up to -31.3 ps and inserted 14 hold buffers
 (58 before, with 498 new or resized cells against 106 nets now routed again).
+
+Sign-off of tpr
+---------------
+
+With the hold pass at FF alone, the ECO route went from 18,390 markers to 0 in seven iterations, and the
+finishing stage read setup +10.3 ps at SS and hold +8.9 ps at FF, with no pin over its slew or capacitance
+limit at any corner. ``make signoff-tpr SIGNOFF_RECORD=tpr`` then ran the whole sign-off and the own checks on
+that database:
+
+.. code-block:: text
+
+   SIGNOFF PASS tpr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   slack/setup/func/SS: 0.010339 ns (at least 0), g_cluster[5].u_port.owed_count[0]$_SDFF_PN0_/QN to g_cluster[6].u_port.owed_slot[17]$_DFFE_PP_/D
+   clocks/port_skew/func/SS/clk: 0.040585 ns (at most 0.0588), g_cluster[0].u_port.cl_data[131]$_SDFF_PP0_/CLK at 0.4516, mean 0.411
+   check_cells: pass slvt_share_pct 2.0 utilization_pct 51.8
+   check_port_clocks: pass port_clock_offset_ps 40.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tpr``, sign-off
+     - Run 23 (release 1.0)
+     - Run 24
+   * - Setup at SS
+     - +7.5 ps, into a constant-store macro's address through two hold buffers
+     - +10.3 ps, between two cluster ports, no hold buffer on the path
+   * - Hold at FF
+     - +6.7 ps
+     - +8.9 ps
+   * - Port registers about the mean arrival, SS, TT, FF
+     - 55.4, 45.0, 38.7 ps
+     - 40.6, 33.1, 28.6 ps
+   * - Worst data slew at SS
+     - 252.9 ps
+     - 284.5 ps
+   * - Clock slew at TT
+     - 48.8 ps
+     - 48.9 ps
+   * - IR drop, VDD and VSS
+     - 2.26%, 2.72%
+     - 2.26%, 2.72%
+   * - Cell area, utilization (``check_cells``)
+     - 9,725.6 um2, 52.1%
+     - 9,647.4 um2, 51.8%
+   * - Power, wire length
+     - 139.8 mW, 610,526 um
+     - 139.5 mW, 608,018 um
+   * - Clock buffers without sinks
+     - 48
+     - 0
+
+Every figure is an estimate, since it rests on the SRAM macros' typical-only views. The run recorded its
+figures in ``signoff.csv`` for ``tpr``, which is why its record check reads not applicable. The worktree in
+which it ran had no locked limits beside it, so the lock check read not applicable too. The locked limits
+were compared on the committed ``signoff/`` separately with ``signoff lock`` (LOCK PASS). The views built from
+this database passed ``check_views``. The own checks passed: 16 chains shift through, no unknown control
+output, SLVT 2.0%, no shape on a top M7 track and no signal on M8 or M9.
+
+The layout picture is ``img/tpr_run24_routed.png``.
+
+Not run
+-------
+
+- ``tpr_wb`` was taken to global route only. Its routed database, views and sign-off are still run 23's,
+  made by the flow of release 1.0, with 54 clock buffers that drive nothing.
+- No ``signoff run --release`` was made on this database, and release 1.0 stays on commit b41200a.

@@ -226,6 +226,15 @@ the figure was not taken.
      - 0
      - 0
      - 16,654 (52.1%), 18,559 (58.0%)
+   * - 24
+     - as run 23, clock buffers without sinks removed, ECO hold pass at FF alone
+     - ``tpr``: sign-off PASS; ``tpr_wb``: global route
+     - +10.3 (``tpr``); +10.1 (``tpr_wb``, global-route estimate)
+     - 0
+     - +8.9 (``tpr``)
+     - 0
+     - 0 (``tpr``)
+     - 16,576 (51.8%) (``tpr``)
 
 Records
 -------
@@ -254,3 +263,4 @@ Records
    21_wb_area_mapping
    22_release
    23_release
+   24_clock_sinkless

@@ -40,6 +40,20 @@ sized, and three attempts (runs 18, 20 and 21) did not bring it down; it stays o
 
 All figures rest on the SRAM macros' typical-only views and are estimates.
 
+### After release 1.0
+
+The flow in this repository differs from release 1.0 in three ways. The clock-tree stage removes
+the buffers that the port clock gates' taps leave with nothing to drive (48 in `tpr` and 54 in `tpr_wb` in
+release 1.0). The ECO's hold pass runs at FF alone, because with SS loaded beside it `axi_clk` took the slow
+latency up to its gate and the pass added delay cells that left setup 9.0 ps short after routing. The
+finishing stage stops on any pin over its slew or capacitance limit. Run 24 rebuilt `tpr` with this flow
+from the clock tree to sign-off, at commit a3b57c0: SIGNOFF PASS, with every own check passing. Setup is
++10.3 ps at SS, hold +8.9 ps at FF, the port registers lie 40.6 ps from the mean arrival at SS (55.4 in
+release 1.0), the worst data slew is 284.5 ps, clock slew 48.9 ps, IR drop 2.26% and 2.72%, and utilization
+51.8%. No clock buffer is left without sinks, and the worst setup path carries no hold buffer. `signoff.csv`
+holds run 24's figures for `tpr`. `tpr_wb` was taken to global route only, and no release run has been made
+with this flow. The table below gives release 1.0's figures.
+
 ## Targets and results
 
 Figures rest on the SRAM macros' typical-only views and are estimates. "Run" names the record in `runs/`, and
@@ -115,21 +129,20 @@ it will sit above 54% in this outline.
   at hold repair (run 20); the logic mapped for area, 50.1% after placement, but the weighted pick loop then
   missed the period by 275 ps and the repair left it 150.7 ps short after an hour (run 21). The limit is the
   one-cycle weighted pick, whose delay-mapped logic is the difference.
-- 48 buffers on the clock tree (30 leaf buffers, 17 delay buffers and one repair buffer) drive nothing in run
-  15's final database, left without sinks after the clock-tree stage moved their registers and macro clock
-  pins to leaves of their own. They load their parent nets and serve no function, and the flow does not yet
-  remove them.
+- `tpr_wb` has not been routed or signed off with the flow after release 1.0 (run 24 took it to global
+  route). Its release databases still hold 54 clock buffers that drive nothing, and its ECO hold pass ran
+  at two corners.
 - The ECO's buffer for a net that its slew repair leaves over the limit is placed at the centre of the
-  over-limit loads and judged again only by the sign-off: no stage re-reads the new nets' slew on extracted
-  wires before it. In run 19 it took one net of `tpr_wb` to 60.1 ps.
-- Port registers: 55.4 ps at SS in run 15's sign-off, 3.4 ps inside the limit. The latest registers sit
-  behind cloned gates that keep two buffer levels of their own.
-- The worst setup path (+7.5 ps) carries two hold buffers ahead of a constant-store macro's address pin.
-- Shift-mode hold: no stage before the ECO times the shift mode's port budgets; the ECO hold pass does, at two
-  corners, and so also repairs some generated-clock hold misses that the sign-off does not see.
+  over-limit loads. Since run 24 the finishing stage judges every pin's slew and capacitance on the extracted
+  wires at SS, TT and FF and stops on any over its limit, but the ECO itself does not place the buffer again.
+  In run 19 it took one net of `tpr_wb` to 60.1 ps.
+- Shift-mode hold: no stage before the ECO times the shift mode's port budgets. The ECO hold pass does, at FF
+  alone since run 24.
+- The ECO's incremental global routes accept overflow (two gcells on M3 in run 24's hold pass), which the ECO
+  route, routing every net again, clears. No stage reports where that overflow lies.
 - No check reads the GDS in the views folder, a byte copy of the final GDS that sign-off reads. The other
   views are read by `check_abstract` and `check_views` at the end of `make views`; `check_views` was added
-  after release 1.0 and passed on run 23's views of both revisions. No check compares a timing model's arcs
+  after release 1.0 and passed on run 23's views of both revisions and run 24's of `tpr`. No check compares a timing model's arcs
   with flat timing of the netlist and SPEF.
 
 ## Tools
