@@ -204,9 +204,9 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib 
 ABSTRACT_CHECK = CHECK_DB=$(FINAL).odb timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
   scripts/check_abstract
 
-.PHONY: check_abstract test_check_abstract check_views test_check_views
+.PHONY: check_abstract test_check_abstract check_views test_check_views check_model test_check_model
 
-views: $(VIEW_FILES) check_abstract check_views
+views: $(VIEW_FILES) check_abstract check_views check_model
 
 define views_session
 	@mkdir -p $(LOGS) $(REPORTS) $(VIEWS)
@@ -279,6 +279,40 @@ test_check_views: $(VIEW_FILES)
 	  if cmp -s $(VIEWS)/$$file $$folder/$$file; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
 	  if timeout $(STAGE_TIMEOUT) scripts/check_views $$folder $(VIEW_LIBRARY) > $$log 2>&1; then \
 	    echo "$$name: check passed bad views"; failed=1; \
+	  elif ! grep -qF -- "$$expected" $$log; then echo "$$name: check failed without '$$expected' (see $$log)"; failed=1; \
+	  else echo "$$name: rejected ($$expected)"; fi; \
+	done; exit $$failed
+
+# each timing model against flat timing of the netlist and parasitics of its corner, port by port, after the
+# views agree; the flat slacks are kept in MODEL_CHECK_DIR and reused while their inputs are unchanged
+MODEL_TOLERANCE ?= 5
+MODEL_CHECK_DIR := $(BUILD)/model_check
+check_model: $(VIEW_FILES) | check_views
+	timeout $(STAGE_TIMEOUT) scripts/check_model $(VIEWS) $(REPORTS) $(MODEL_CHECK_DIR) $(MODEL_TOLERANCE)
+
+# Each case edits one model in a folder that links the other views. The intact views are checked first, and
+# every case must be rejected with the reason after '# expect:', which the intact views must not give.
+MODEL_CASES := $(sort $(wildcard tests/cases/check_model/*.sed))
+test_check_model: $(VIEW_FILES)
+	@mkdir -p $(BUILD)/cases/check_model
+	@failed=0; test -n "$(MODEL_CASES)" || { echo "no cases in tests/cases/check_model"; failed=1; }; \
+	intact=$(BUILD)/cases/check_model/intact.log; \
+	timeout $(STAGE_TIMEOUT) scripts/check_model $(VIEWS) $(REPORTS) $(BUILD)/cases/check_model/intact.work \
+	  $(MODEL_TOLERANCE) $(MODEL_CHECK_DIR) > $$intact 2>&1; \
+	if ! grep -q '^check_model: ' $$intact; then echo "intact views: the check did not finish (see $$intact)"; failed=1; \
+	else echo "intact views: $$(grep '^check_model: ' $$intact)"; fi; \
+	for case in $(MODEL_CASES); do \
+	  name=$$(basename $$case .sed); folder=$(BUILD)/cases/check_model/$$name; log=$$folder.log; \
+	  file=$$(sed -n 's/^# file: //p' $$case); from=$$(sed -n 's/^# from: //p' $$case); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$folder $$folder.work; mkdir -p $$folder; \
+	  for view in $(VIEWS)/*; do ln -s $$(realpath $$view) $$folder/; done; \
+	  rm -f $$folder/$$file; sed -f $$case $(VIEWS)/$${from:-$$file} > $$folder/$$file; \
+	  if cmp -s $(VIEWS)/$$file $$folder/$$file; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
+	  if grep -qF -- "$$expected" $$intact; then echo "$$name: the intact views give '$$expected' too"; failed=1; continue; fi; \
+	  if timeout $(STAGE_TIMEOUT) scripts/check_model $$folder $(REPORTS) $$folder.work $(MODEL_TOLERANCE) \
+	    $(MODEL_CHECK_DIR) > $$log 2>&1; then \
+	    echo "$$name: check passed a bad model"; failed=1; \
 	  elif ! grep -qF -- "$$expected" $$log; then echo "$$name: check failed without '$$expected' (see $$log)"; failed=1; \
 	  else echo "$$name: rejected ($$expected)"; fi; \
 	done; exit $$failed

@@ -1,0 +1,3 @@
+# file: tpr_tt.lib
+# expect: model timing at TT failed
+$d
