@@ -190,16 +190,18 @@ $(FINAL).gds: $(STAMPS)/gds.sha
 	tail -n 3 $(LOGS)/gds.log; exit $$status
 
 # hand-off views of the revision in $(BUILD)
-# Each corner's timing model and parasitics are written in a session of that corner alone, because with
+# Each corner's timing models and parasitics are written in a session of that corner alone, because with
 # several corners loaded the fast model takes the slow clock-to-output. The sessions run one after another
-# to bound memory, and the abstract has a session of its own.
+# to bound memory, and the abstract has a session of its own. The session measures each port with and without
+# the derates, and flow/model_derates.py writes the late and early models from what it measured.
 VIEW_CORNERS := ss tt ff
 view_corner.ss := slow
 view_corner.tt := typical
 view_corner.ff := fast
 VIEW_MODES := func scan_shift
 VIEW_LIBRARY ?= $(or $(REVISION),$(notdir $(BUILD)))
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner)_early.lib \
+  $(VIEWS)/$(DESIGN)_$(corner).spef) \
   $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 ABSTRACT_CHECK = CHECK_DB=$(FINAL).odb timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
   scripts/check_abstract
@@ -219,12 +221,14 @@ define views_session
 	tail -n 3 $(LOGS)/views_$1.log; exit $$status
 endef
 
-$(STAMPS)/views.sha: flow/views.tcl flow/corners.tcl flow/setup.tcl $(FINAL).odb $(FUNC_SDC) FORCE
+$(STAMPS)/views.sha: flow/views.tcl flow/model_derates.py flow/corners.tcl flow/setup.tcl $(FINAL).odb $(FUNC_SDC) FORCE
 	$(call stamp,$(VIEW_LIBRARY))
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views.sha
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views.sha
 	$(call views_session,$*,$(view_corner.$*))
-$(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_tt.spef: | $(VIEWS)/$(DESIGN)_ss.lib
-$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef: | $(VIEWS)/$(DESIGN)_tt.lib
+	@$(PYTHON_EXE) flow/model_derates.py $(REPORTS)/$(DESIGN)_model_$*.lib $(REPORTS)/$(DESIGN)_model_$*.derates \
+	  $(VIEWS)/$(DESIGN)_$*.lib $(VIEWS)/$(DESIGN)_$*_early.lib | tee $(LOGS)/model_derates_$*.log
+$(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_tt_early.lib $(VIEWS)/$(DESIGN)_tt.spef: | $(VIEWS)/$(DESIGN)_ss.lib
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff_early.lib $(VIEWS)/$(DESIGN)_ff.spef: | $(VIEWS)/$(DESIGN)_tt.lib
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
 	$(call views_session,abstract,slow)

@@ -89,17 +89,24 @@ if {$view eq "abstract"} {
 # better than it is, so the driving cells are left out. It also gives no arc to a port of a clock that is
 # generated inside the block, so axi_clk is left out too and its registers are timed on clk through their
 # gate. Their arcs are then relative to clk, and the top gives them the two-cycle relation of axi_clk.
+# The port budgets are counted from the clock's edge at its pin, as the model's arcs are. write_timing_model
+# does not use them (run 24's models are the same either way), but the derates would move the latency of the
+# register that at_mean_arrival counts from, and with it every slack measured below.
 set file [open $::env(FUNC_SDC)]
 set constraints [read $file]
 close $file
 set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
 set generated [regsub -all -line {^\s*create_generated_clock\s(?:[^\n]*\\\n)*[^\n]*$} $constraints {} constraints]
 regsub -all {\maxi_clk\M} $constraints clk constraints
+set budgets [regsub -all {\[at_mean_arrival\s+(\w+)\]} $constraints {[list -clock \1]} constraints]
 if {$drivers == 0 || [string match *set_driving_cell* $constraints]} {
   fail "$::env(FUNC_SDC): set_driving_cell not found on a line of its own"
 }
 if {$generated != 1 || [string match *create_generated_clock* $constraints]} {
   fail "$::env(FUNC_SDC): expected one create_generated_clock, for axi_clk, found $generated"
+}
+if {$budgets == 0 || [string match *at_mean_arrival* $constraints]} {
+  fail "$::env(FUNC_SDC): port budgets not counted from at_mean_arrival of a clock"
 }
 set model_sdc $::env(REPORT_DIR)/${top}_model_$view.sdc
 set file [open $model_sdc w]
@@ -111,13 +118,61 @@ close $file
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${top}_$view.spef
 
-# The parasitics are read before the constraints, which measure the clock arrival on them, and again
-# after, because a port load set after a SPEF is timed only once the SPEF is read again.
-read_spef $views/${top}_$view.spef
-set ::clock_tree_built 1
+# The parasitics are read after the constraints, because a port load set after a SPEF is timed only once
+# the SPEF is read again.
 read_constraints $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $views/${top}_$view.spef
 report_parasitic_annotation
 
-write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $top $views/${top}_$view.lib
+set model $::env(REPORT_DIR)/${top}_model_$view
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $top $model.lib
+
+# derates of the model
+# write_timing_model sets the derates aside while it builds the arcs, and each output gets one table per edge,
+# from its latest arrival. Every port is therefore timed again here with the derates and without them, and
+# flow/model_derates.py moves the arcs by the difference into a late and an early model. An input that
+# reaches no endpoint, unread or held by case analysis, still reports a slack, so it is measured as untimed.
+proc port_timing {} {
+  set timing {}
+  foreach port [all_inputs -no_clocks] {
+    set endpoints [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+    foreach edge {rise fall} {
+      foreach {check side} {setup max hold min} {
+        set slack [get_property $port slack_${side}_$edge]
+        dict set timing [get_full_name $port] $check $edge [expr {[llength $endpoints] ? $slack : "none"}]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      foreach {check side} {late max early min} {
+        set arrival none
+        foreach end [find_timing_paths -to $port -path_delay ${side}_$edge] {
+          set time [get_property [lindex [get_property $end points] end] arrival]
+          if {$arrival eq "none" || ($side eq "max" ? $time > $arrival : $time < $arrival)} {
+            set arrival $time
+          }
+        }
+        dict set timing [get_full_name $port] $check $edge $arrival
+      }
+    }
+  }
+  return $timing
+}
+
+set derated [port_timing]
+unset_timing_derate
+set raw [port_timing]
+
+set file [open $model.derates w]
+puts $file "port check edge derated raw"
+dict for {port checks} $derated {
+  dict for {check edges} $checks {
+    dict for {edge value} $edges {
+      puts $file "$port $check $edge $value [dict get $raw $port $check $edge]"
+    }
+  }
+}
+close $file
+puts "model: [dict size $derated] ports timed with and without derates"
