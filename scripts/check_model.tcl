@@ -37,7 +37,8 @@ if {[catch {source [file join [file dirname [info script]] .. flow corners.tcl]}
 # design
 # The netlist is read leniently, because its well taps have no Liberty and become black boxes.
 if {$side eq "model"} {
-  strictly "model $::env(CHECK_MODEL)" {read_liberty $::env(CHECK_MODEL)}
+  strictly "late model $::env(CHECK_MODEL)" {read_liberty -max $::env(CHECK_MODEL)}
+  strictly "early model $::env(CHECK_MODEL_EARLY)" {read_liberty -min $::env(CHECK_MODEL_EARLY)}
   strictly "wrapper $::env(CHECK_NETLIST)" {
     read_verilog $::env(CHECK_NETLIST)
     link_design $::env(CHECK_TOP)
@@ -53,6 +54,18 @@ if {$side eq "model"} {
 # constraints and parasitics
 strictly "constraints $::env(CHECK_SDC)" {read_sdc $::env(CHECK_SDC)}
 set_propagated_clock [all_clocks]
+
+# The models carry the block's derates, so their own arcs are timed at a derate of 1.0, as at the top.
+if {$side eq "model"} {
+  set cell [get_property [get_cells model] ref_name]
+  set models [get_lib_cells */$cell]
+  if {[llength $models] != 2} {
+    fail "expected the cell $cell in a late and an early model, found [llength $models]"
+  }
+  foreach timing {-early -late} {
+    set_timing_derate $timing -cell_delay 1.0 $models
+  }
+}
 if {$side eq "flat"} {
   strictly "parasitics $::env(CHECK_SPEF)" {read_spef $::env(CHECK_SPEF)}
   report_parasitic_annotation
