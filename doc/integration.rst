@@ -124,8 +124,8 @@ it toggling while either reset is held. The block registers the phase at its pin
 with a clock gate on ``clk``, aligned with the chip's AXI4-Lite clock. There is no second clock pin and no skew
 to hold between clock pins.
 
-The clock insertion delay from the ``clk`` pin to the block's registers, as the timing models of the run 08
-database give it with the functional mode's derates, is:
+The clock insertion delay from the ``clk`` pin to the block's registers, as the clock-tree arcs of the run 08
+database's timing models give it without derates, is:
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +282,14 @@ both revisions. No view is kept in the repository.
      - ``write_abstract_lef -bloat_occupied_layers``, with M7 redrawn around the top's tracks
      - floorplan, placement and routing of the chip
    * - ``tpr_ss.lib``, ``tpr_tt.lib``, ``tpr_ff.lib``
-     - ``write_timing_model`` in the functional mode, one corner to a session
-     - timing of the chip at SS, TT and FF, with library ``tpr_<corner>`` or ``tpr_wb_<corner>`` and cell
-       ``tpr``
+     - ``write_timing_model`` in the functional mode, one corner to a session, with the derates added by
+       ``flow/model_derates.py``
+     - setup and maximum-delay timing of the chip at SS, TT and FF, with library ``tpr_<corner>`` or
+       ``tpr_wb_<corner>`` and cell ``tpr``
+   * - ``tpr_ss_early.lib``, ``tpr_tt_early.lib``, ``tpr_ff_early.lib``
+     - the same session and script
+     - hold timing of the chip at each corner, with library ``tpr_<corner>_early`` or ``tpr_wb_<corner>_early``
+       and cell ``tpr``
    * - ``tpr.v``
      - ``write_verilog`` of the final database, fill cells left out
      - flat timing and gate-level simulation of the chip
@@ -295,12 +300,38 @@ both revisions. No view is kept in the repository.
      - copies of the block's constraints of each mode
      - the block's own budgets in flat timing
 
-Each timing model is written in a session that holds its corner alone, because with several corners loaded
-the fast model took the slow corner's clock-to-output and hid hold at the top. The models are written from a
-copy of the functional constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise
-count into every arc. The arcs are computed with the functional mode's derates, 5% on cells and wires and 10%
-on the SRAM macros. No model covers scan shift, for which flat timing with ``tpr.v``, the SPEF and
-``tpr_scan_shift.sdc`` serves.
+The models of each corner are written in a session that holds that corner alone, because with several corners
+loaded the fast model took the slow corner's clock-to-output and hid hold at the top. The session reads a copy
+of the functional constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise count
+into every arc, and with the port budgets counted from the ``clk`` pin, as the arcs are.
+
+``write_timing_model`` sets the derates aside while it computes the arcs, and it gives each output one
+clock-to-output table per edge, taken from the latest arrival. The session therefore times every port again,
+on the same database, parasitics and constraints, once with the functional mode's derates (5% on cells and
+wires, 10% on the SRAM macros) and once without. ``flow/model_derates.py`` raises each setup and hold
+constraint by the slack that the derates take from its port and edge. It scales each clock-to-output table by
+the ratio of the derated arrival to the arrival without derates, the latest arrival in the late model and the
+earliest in the early model. A table is scaled rather than shifted because the derate also applies to the
+output driver's delay at other loads. The two models have the same pins and the same setup and hold arcs. The
+clock-tree arcs of ``clk`` are left as written, without derates. The measurements are kept in
+``build/<revision>/reports/tpr_model_<corner>.derates``. No model covers scan shift, for which flat timing
+with ``tpr.v``, the SPEF and ``tpr_scan_shift.sdc`` serves.
+
+The late model is for setup and maximum-delay analysis and the early model for hold. OpenSTA 3.1.0 and
+OpenROAD read them as the maximum and minimum library of one corner. Because the models already carry the
+block's derates, the cell ``tpr`` must be timed at a derate of 1.0, while the chip's own cells and wires keep
+the chip's derates. Otherwise OpenSTA applies the chip's cell derate to the clock-to-output arcs a second time.
+At SS, for example:
+
+.. code-block:: tcl
+
+   read_liberty -max tpr_ss.lib
+   read_liberty -min tpr_ss_early.lib
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells {tpr_ss/tpr tpr_ss_early/tpr}]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells {tpr_ss/tpr tpr_ss_early/tpr}]
+
+A tool that takes a single library per corner times setup on the late model and hold on the early model in
+two sessions.
 
 ``write_timing_model`` gives no arc to a port of a clock generated inside the block, so in the model session
 the registers of ``axi_clk`` are timed on ``clk`` through their clock gate. The ``s_axil_*`` arcs are therefore
@@ -314,45 +345,39 @@ line for line, apart from the date. The two SDC files source the sign-off tool's
 clock arrival, so they read only where that file is installed. ``VDD`` and ``VSS`` appear in the timing models
 as input pins with no capacitance and no arc.
 
-The views of run 15's final database were built with ``make views``. ``check_abstract`` read its LEF back
-with all 2,013 pins, 842 top tracks open and 1,683 block tracks closed. OpenSTA read the three Liberty files
-(libraries ``tpr_ss``, ``tpr_tt`` and ``tpr_ff``, one cell ``tpr`` each), and their arcs read as follows,
-each the larger of the rise and fall figures, clock-to-output at a 5 fF load:
+The views of run 15's final database were built with ``make views``, and ``check_abstract`` read its LEF
+back with all 2,013 pins, 842 top tracks open and 1,683 block tracks closed. The setup and hold constraints
+include the block's clock insertion delay, which the chip's clock tree must allow for. On run 24's final
+database of ``tpr`` the derates moved the arcs as follows, the clock-to-output figures at the constraints'
+5 fF load:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` to ``cl_data[0]`` (ps)
-     - ``clk`` to ``cl_valid[7]`` (ps)
-     - ``in_valid[0]`` setup, hold (ps)
-     - ``in_id[0]`` setup, hold (ps)
-     - ``s_axil_awvalid`` setup, hold (ps)
+     - Setup constraints (ps)
+     - Hold constraints (ps)
+     - Late clock-to-output (ps)
+     - Early clock-to-output (ps)
    * - SS
-     - 544.8
-     - 552.9
-     - 140.7, 254.9
-     - -188.6, 284.1
-     - 385.5, 42.0
+     - +19.0 to +59.6
+     - +22.6 to +35.4
+     - +25.0 to +31.7
+     - -51.6 to -39.9
    * - TT
-     - 400.0
-     - 410.2
-     - 90.3, 201.1
-     - -160.5, 217.7
-     - 246.5, 52.9
+     - +14.1 to +42.1
+     - +16.7 to +25.6
+     - +18.5 to +23.3
+     - -37.3 to -28.8
    * - FF
-     - 317.9
-     - 328.5
-     - 62.4, 169.8
-     - -142.5, 182.1
-     - 180.6, 56.2
+     - +11.3 to +32.3
+     - +12.0 to +20.1
+     - +14.7 to +18.4
+     - -29.5 to -22.4
 
-The hold figures include the block's clock insertion delay, which the chip's clock tree must allow for. This
-reading of the arcs is not part of ``make``.
-
-``make views`` ends with ``check_abstract`` and ``check_views``. ``check_views`` reads the netlist, the
-abstract, the three timing models, the three SPEF files and the two SDC copies, and fails unless all of the
-following hold:
+``make views`` ends with ``check_abstract``, ``check_views`` and ``check_model``. ``check_views`` reads the
+netlist, the abstract, the six timing models, the three SPEF files and the two SDC copies, and fails unless all
+of the following hold:
 
 - Every view has exactly the netlist's ports, with the same directions. The abstract also has ``VDD`` and
   ``VSS`` as supplies, and the models have them as pins without arcs.
@@ -361,15 +386,19 @@ following hold:
   pins allowed to lack them are the scan enable, which the functional mode holds, inputs that the netlist
   does not read, and outputs that it drives from a tie cell.
 - Every entry of every clock-to-output and clock-tree table is smaller at TT than at SS, and smaller at FF
-  than at TT. A fast model written with the slow corner loaded fails here.
+  than at TT, in the late models and in the early ones. A fast model written with the slow corner loaded
+  fails here.
+- Each early model has the pins and arcs of the late model of its corner, the same setup, hold and
+  clock-tree arcs, and no clock-to-output entry above the late one.
 - Each SPEF names the design and its ports, describes only nets of the netlist, and has parasitics for every
   timed port.
 - The SDC copies equal the block's constraints.
 
-``make test_check_views`` gives the check eight copies of the views, each with one view broken (the slow
+``make test_check_views`` gives the check ten copies of the views, each with one view broken (the slow
 model under the fast model's name, a renamed library, a missing pin, a missing setup or clock-to-output arc,
-a pin of the wrong direction in the abstract, a port missing from a SPEF and an edited SDC copy), and the
-check rejects each with its reason. On the views of run 23 it passed for both revisions:
+an early clock-to-output table above the late one, an edited early hold arc, a pin of the wrong direction in
+the abstract, a port missing from a SPEF and an edited SDC copy), and the check rejects each with its reason.
+On the views of run 23, which had no early models, it passed for both revisions:
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +421,20 @@ check rejects each with its reason. On the views of run 23 it passed for both re
    * - nets in each SPEF
      - 71,878
      - 89,138
+
+It passed on run 24's views of ``tpr`` with the early models, whose largest late clock-to-output at 92 fF is
+894.5 ps at SS, 639.5 ps at TT and 492.9 ps at FF.
+
+``check_model`` times each corner's models in OpenSTA against flat timing of ``tpr.v`` with that corner's SPEF,
+with the constraints of the model session on both sides. It compares the worst setup and hold slack of the
+paths from each input and to each output, setup on the late model and hold on the early model, and fails where
+the two differ by more than 5 ps (``MODEL_TOLERANCE``). ``make test_check_model`` gives it six broken copies
+(a missing pin, a truncated model, the slow model under the fast model's name, a clock-to-output table moved
+by 100 ps, a setup constraint moved by 100 ps, and the late model in place of the early one), and it rejects
+each with its reason. On run 24's views of ``tpr`` it passed. The inputs agree to 0.0 ps at every corner. The
+outputs differ by at most 3.3 ps at SS and TT and 3.8 ps at FF, each at ``in_ready``. At every output the
+models are early by 0.2 to 3.8 ps, which is optimistic for setup and pessimistic for hold by that much. With
+the late model in place of the early one, hold at the outputs was 81.3 ps optimistic at SS.
 
 No check has read the GDS in ``build/<revision>/views``. It is a byte copy of the final GDS, which sign-off
 reads, and the netlist there is a byte copy of the one that ``check_scan_shift`` reads.

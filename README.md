@@ -142,8 +142,12 @@ it will sit above 54% in this outline.
   route, routing every net again, clears. No stage reports where that overflow lies.
 - No check reads the GDS in the views folder, a byte copy of the final GDS that sign-off reads. The other
   views are read by `check_abstract` and `check_views` at the end of `make views`; `check_views` was added
-  after release 1.0 and passed on run 23's views of both revisions and run 24's of `tpr`. No check compares a timing model's arcs
-  with flat timing of the netlist and SPEF.
+  after release 1.0 and passed on run 23's views of both revisions and run 24's of `tpr`. `check_model` times each
+  corner's late and early models against flat timing of the netlist and SPEF, and on run 24's views of `tpr` they
+  agree within 3.8 ps. The single model per corner that release 1.0 ships lacks the derates and times hold at the
+  outputs on the latest clock-to-output. Written the same way from run 24's base, such a model was optimistic by
+  up to 59.6 ps in setup and 34.3 ps in hold at SS. The views of `tpr_wb` have not been built with the early
+  models.
 
 ## Tools
 
@@ -160,8 +164,8 @@ it.
 | `make ci` | the test command (`.ci/run` runs it at `-j 3`): sign-off of lock, design, bench, mutants and coverage for both revisions; the base's flow through global placement and scan stitching; the early sign-off on the placed database; the floorplan and scan check, and its check on broken inputs |
 | `make synth`, `make floorplan`, ..., `make place`, `make global_route`, `make gds` | the flow stage by stage, into `build/$(REVISION)/` |
 | `make ... REVISION=tpr_wb` | the same for the weighted-balancing revision, into `build/tpr_wb/` |
-| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, from the final database, then `check_abstract` and `check_views` on them |
-| `make test_check_abstract`, `make test_check_views` | each view check on broken copies of the views |
+| `make views` | GDS, LEF abstract, late and early Liberty models at SS, TT and FF, netlist, SPEF and SDC of each mode, from the final database, then `check_abstract`, `check_views` and `check_model` on them |
+| `make test_check_abstract`, `make test_check_views`, `make test_check_model` | each view check on broken copies of the views |
 | `make model` | the Murphi models (outside CI) |
 | `make -j 2 signoff` | both revisions from a clean checkout: every stage to GDS, ECO included, and the views of each, then the whole `signoff run` of each and the project's own checks on each; routers and sign-off runs take turns, because no two fit the machine's memory at once |
 | `make signoff-tpr`, `make signoff-tpr_wb` | the same for one revision (`tpr_wb`'s sign-off needs the base's final database, so it builds the base too) |
