@@ -11,8 +11,12 @@ free_scan_enable
 hold_apart_from_generated_clocks
 
 # timing on the routed wires
+# The global routes give the nets that the repair creates or changes their wires. Without them those nets
+# were timed with no wire at all (EST-0027), and run 25's hold repair put a delay cell on in_valid[1] that
+# left u_intake.head[8] 18.7 ps short of setup at SS once routed.
 set eco_dir [file rootname $::env(OUT_DB)]
 file mkdir $eco_dir
+estimate_parasitics -global_routing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/before.spef
 foreach corner $corners {
@@ -138,7 +142,8 @@ repair_electrical
 repair_long_routes
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 use_delay_cells_for_hold
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+report_corners "after the repair, the changed nets on their global routes"
 
 eco_legalize_and_unroute $before eco
 # The ECO route takes out every wire and routes the whole block again from these guides, and its
