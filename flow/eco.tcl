@@ -143,7 +143,7 @@ repair_long_routes
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 use_delay_cells_for_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-report_corners "after the repair, the changed nets on their global routes"
+eco_mend_hold $eco_dir/before.spef $eco_dir/tight_setup.txt eco
 
 eco_legalize_and_unroute $before eco
 # The ECO route takes out every wire and routes the whole block again from these guides, and its

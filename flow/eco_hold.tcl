@@ -40,7 +40,7 @@ set before [eco_record_cells]
 global_route -start_incremental
 use_delay_cells_for_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-report_corners "after the hold pass, on the same wires"
+eco_mend_hold $eco_dir/before.spef [file rootname $::env(IN_DB)]/tight_setup.txt eco_hold
 eco_legalize_and_unroute $before eco_hold
 # The ECO route takes out every wire and routes the whole block again from these guides, and its
 # detailed routing clears a few overflowing gcells (run 24's hold pass left two on M3), so congestion
