@@ -436,6 +436,11 @@ outputs differ by at most 3.3 ps at SS and TT and 3.8 ps at FF, each at ``in_rea
 models are early by 0.2 to 3.8 ps, which is optimistic for setup and pessimistic for hold by that much. With
 the late model in place of the early one, hold at the outputs was 81.3 ps optimistic at SS.
 
+On run 25's views of ``tpr_wb`` the check fails at one port. ``in_ready`` is 5.2 ps early at SS, 4.9 ps at TT
+and 5.6 ps at FF in the late models, and 5.3 ps late at FF in the early one. Every other port of the 2,000 is
+within 5 ps at every corner, and the inputs agree to 0.0 ps. Until the cause is found, a chip that reads the
+``tpr_wb`` models should give ``in_ready`` 6 ps more setup margin than they show.
+
 No check has read the GDS in ``build/<revision>/views``. It is a byte copy of the final GDS, which sign-off
 reads, and the netlist there is a byte copy of the one that ``check_scan_shift`` reads.
 

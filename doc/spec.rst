@@ -366,8 +366,14 @@ covers the ECO route, which moved the slew of the pins whose nets it left alone 
 second pass, at FF alone, repairs hold together with hold on the generated clocks and the shift mode's port
 budgets (every data port at 0 ps from the mean clock arrival), which no earlier session times. With SS loaded
 beside FF, ``axi_clk`` took the slow latency up to its gate at FF, and the pass put four delay cells on a path
-with 214 ps of hold to spare, which left setup 9.0 ps short once routed (run 24). The ECO route then routes the whole block again from its guides: routing only the ECO's nets had
-crashed the router in runs 10 and 14. The finishing stage stops on any pin over its slew or capacitance
+with 214 ps of hold to spare, which left setup 9.0 ps short once routed (run 24). The nets that the ECO
+creates or changes are timed on their global routes, and its hold repair leaves 10 ps of setup. Both passes
+read their timing again from the parasitics after the hold repair, because OpenROAD's timer can keep paths as
+they were before the repair's undone edits (run 25 read hold met at FF where an endpoint was 14.7 ps short).
+Each hold miss left then gets a delay cell at the endpoint's own pin, the smallest that mends it, unless the
+endpoint has less than 150 ps of setup at SS, more than the slowest delay cell takes there. The ECO route then
+routes the whole block again from its guides: routing only the ECO's nets had crashed the router in runs 10
+and 14. The finishing stage stops on any pin over its slew or capacitance
 limit at SS, TT or FF on the extracted wires.
 
 Resets and test

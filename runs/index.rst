@@ -235,6 +235,15 @@ the figure was not taken.
      - 0
      - 0 (``tpr``)
      - 16,576 (51.8%) (``tpr``)
+   * - 25
+     - ``tpr_wb`` from run 24's global route; ECO timed on global routes, read again after each hold repair, hold misses mended at their pins
+     - ``tpr_wb``: sign-off PASS, ``check_cells`` and ``check_model`` fail
+     - +9.0 (``tpr_wb``); -18.7 after the first ECO
+     - 0
+     - +9.4 (``tpr_wb``)
+     - 0
+     - 0
+     - 18,488 (57.7%) (``tpr_wb``)
 
 Records
 -------
@@ -264,3 +273,4 @@ Records
    22_release
    23_release
    24_clock_sinkless
+   25_wb_flow

@@ -22,15 +22,15 @@ tpr_wb,bench_unsplit_patches_per_kcycle,2000
 tpr_wb,bench_weighted_unsplit_patches_per_kcycle,2000
 tpr_wb,bench_workload_window_end_ns,5187
 tpr_wb,bench_workload_window_start_ns,483
-tpr_wb,cell_area_um2,11630
+tpr_wb,cell_area_um2,11559.3
 tpr_wb,core_area_um2,32352.2
 tpr_wb,die_area_um2,33939
 tpr_wb,excepted_endpoints,0
 tpr_wb,exceptions,2
-tpr_wb,hold_slack_ns,0.010101
+tpr_wb,hold_slack_ns,0.009357
 tpr_wb,period_ns,1.176
-tpr_wb,power_mw,141.968
-tpr_wb,setup_slack_ns,0.004879
+tpr_wb,power_mw,141.701
+tpr_wb,setup_slack_ns,0.008975
 tpr_wb,synth_cells,72033
 tpr_wb,timed_endpoints,49228
-tpr_wb,wire_length_um,703379
+tpr_wb,wire_length_um,700755

@@ -42,17 +42,29 @@ All figures rest on the SRAM macros' typical-only views and are estimates.
 
 ### After release 1.0
 
-The flow in this repository differs from release 1.0 in three ways. The clock-tree stage removes
-the buffers that the port clock gates' taps leave with nothing to drive (48 in `tpr` and 54 in `tpr_wb` in
+The flow in this repository differs from release 1.0 in five ways. The clock-tree stage removes the
+buffers that the port clock gates' taps leave with nothing to drive (48 in `tpr` and 54 in `tpr_wb` in
 release 1.0). The ECO's hold pass runs at FF alone, because with SS loaded beside it `axi_clk` took the slow
-latency up to its gate and the pass added delay cells that left setup 9.0 ps short after routing. The
-finishing stage stops on any pin over its slew or capacitance limit. Run 24 rebuilt `tpr` with this flow
-from the clock tree to sign-off, at commit a3b57c0: SIGNOFF PASS, with every own check passing. Setup is
-+10.3 ps at SS, hold +8.9 ps at FF, the port registers lie 40.6 ps from the mean arrival at SS (55.4 in
-release 1.0), the worst data slew is 284.5 ps, clock slew 48.9 ps, IR drop 2.26% and 2.72%, and utilization
-51.8%. No clock buffer is left without sinks, and the worst setup path carries no hold buffer. `signoff.csv`
-holds run 24's figures for `tpr`. `tpr_wb` was taken to global route only, and no release run has been made
-with this flow. The table below gives release 1.0's figures.
+latency up to its gate. The ECO times the nets that it changes on their global routes, reads its timing
+again after each hold repair, whose own report can be stale, and gives each hold miss left a delay cell at
+the endpoint's pin. The finishing stage stops on any pin over its slew or capacitance limit. `make views`
+writes a late and an early timing model for each corner, with the derates that `write_timing_model` leaves
+out, and `check_model` compares them with flat timing.
+
+Run 24 rebuilt `tpr` with the first three changes from the clock tree to sign-off, at commit a3b57c0:
+SIGNOFF PASS, with every own check passing. Setup is +10.3 ps at SS, hold +8.9 ps at FF, the port registers
+lie 40.6 ps from the mean arrival at SS (55.4 in release 1.0), the worst data slew is 284.5 ps, clock slew
+48.9 ps, IR drop 2.26% and 2.72%, and utilization 51.8%. Its final database was made by the ECO before the
+fourth change, so a clean `make signoff` would route its ECO again. Its views passed `check_model`.
+
+Run 25 routed and signed off `tpr_wb` with the flow of commit cfa3302, from run 24's global route: SIGNOFF
+PASS, with the `[frozen]` check against run 24's base. Setup is +9.0 ps at SS, hold +9.4 ps at FF, the port
+registers lie 47.3 ps from the mean arrival at SS (50.9 in release 1.0), the worst data slew is 246.2 ps,
+clock slew 47.4 ps, IR drop 2.33% and 2.46%, and utilization 57.7%, which `check_cells` still fails. Its
+views fail `check_model` at one port, `in_ready`, by up to 0.6 ps over the 5 ps allowed.
+
+`signoff.csv` holds run 24's figures for `tpr` and run 25's for `tpr_wb`. No release run has been made with
+this flow. The table below gives release 1.0's figures.
 
 ## Targets and results
 
@@ -122,16 +134,15 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- `tpr_wb` at 58.0% utilization against 54% (`check_cells` fails). Its added logic is 23.9% of the base's at
+- `tpr_wb` at 57.7% utilization against 54% in run 25, 58.0% in release 1.0 (`check_cells` fails). Its added logic is 23.9% of the base's at
   synthesis, against the 8% on which the outline was sized, and the 54% allows 10,541 um2 of cells and taps
   beside the macros, against 11,825 um2 in run 19. Three attempts missed: two exact restructurings of the
   weighted pick, -112 um2 at synthesis (run 18); synthesis's fanout buffers removed before placement, -15 um2
   at hold repair (run 20); the logic mapped for area, 50.1% after placement, but the weighted pick loop then
   missed the period by 275 ps and the repair left it 150.7 ps short after an hour (run 21). The limit is the
   one-cycle weighted pick, whose delay-mapped logic is the difference.
-- `tpr_wb` has not been routed or signed off with the flow after release 1.0 (run 24 took it to global
-  route). Its release databases still hold 54 clock buffers that drive nothing, and its ECO hold pass ran
-  at two corners.
+- `tpr`'s final database (run 24) predates the ECO's changes of run 25, and no release run has been made
+  with the flow after release 1.0.
 - The ECO's buffer for a net that its slew repair leaves over the limit is placed at the centre of the
   over-limit loads. Since run 24 the finishing stage judges every pin's slew and capacitance on the extracted
   wires at SS, TT and FF and stops on any over its limit, but the ECO itself does not place the buffer again.
@@ -139,15 +150,25 @@ it will sit above 54% in this outline.
 - Shift-mode hold: no stage before the ECO times the shift mode's port budgets. The ECO hold pass does, at FF
   alone since run 24.
 - The ECO's incremental global routes accept overflow (two gcells on M3 in run 24's hold pass), which the ECO
-  route, routing every net again, clears. No stage reports where that overflow lies.
+  route, routing every net again, clears. Each names a congestion report for the global router
+  (`reports/eco_congestion.rpt`, `reports/eco_hold_congestion.rpt`). No ECO since has overflowed, so no such
+  report has been read.
+- Sessions of the flow that hold several corners count the port budgets from one register chosen for all of
+  them, while sign-off, one corner at a time, chooses one for each. In run 25 the ECO stage, at SS and FF,
+  read hold at SS +16.7 ps where a session of SS alone read `u_intake.patch_accepted[0]` at -11.6 ps. The
+  ECO's hold pass at FF alone mended that endpoint, but no stage repairs hold at SS in a session of its own.
+- After `repair_timing -hold`, OpenROAD's timer kept paths as they were before the repair's undone edits, and
+  reported hold met where it was not (run 25). The ECO now reads its timing again after the repair. The
+  stages before routing still judge their hold repair on the timer's own report.
 - No check reads the GDS in the views folder, a byte copy of the final GDS that sign-off reads. The other
   views are read by `check_abstract` and `check_views` at the end of `make views`; `check_views` was added
   after release 1.0 and passed on run 23's views of both revisions and run 24's of `tpr`. `check_model` times each
   corner's late and early models against flat timing of the netlist and SPEF, and on run 24's views of `tpr` they
-  agree within 3.8 ps. The single model per corner that release 1.0 ships lacks the derates and times hold at the
-  outputs on the latest clock-to-output. Written the same way from run 24's base, such a model was optimistic by
-  up to 59.6 ps in setup and 34.3 ps in hold at SS. The views of `tpr_wb` have not been built with the early
-  models.
+  agree within 3.8 ps. On run 25's views of `tpr_wb` they agree within 5 ps at every port but `in_ready`, whose
+  clock-to-output is 5.2 ps early at SS and 5.6 ps at FF in the late models and 5.3 ps late at FF in the early
+  one, so `check_model` fails there. The cause is not found. The single model per corner that release 1.0
+  ships lacks the derates and times hold at the outputs on the latest clock-to-output. Written the same way
+  from run 24's base, such a model was optimistic by up to 59.6 ps in setup and 34.3 ps in hold at SS.
 
 ## Tools
 
