@@ -32,16 +32,16 @@ After the ECO, its hold pass and the ECO route, the finishing stage read setup a
 
 The delay cell came from the ECO stage's hold repair, which runs with SS and FF loaded and so sees setup. It
 timed the nets that it created with no wire at all (``[WARNING EST-0027] no estimated parasitics. Using wire
-load models.``), and it was given no setup margin. Once routed, the cell took 126 ps at SS and
-the input buffer after it 53 ps. The ECO stage now estimates the wires of changed nets from their global routes, as the hold pass
-already did, and its hold repair leaves ``ECO_SETUP_MARGIN`` (10 ps) of setup.
+load models.``), and it was given no setup margin. Once routed, the cell took 126 ps at SS and the input
+buffer after it 53 ps. The ECO stage now estimates the wires of changed nets from their global routes, as
+the hold pass already did, and its hold repair leaves ``ECO_SETUP_MARGIN`` (10 ps) of setup.
 
 Second ECO: a hold miss that the sessions did not see
 -----------------------------------------------------
 
 With that change the ECO stage reported setup +11.1 ps at SS and the hold pass reported hold +10.2 ps at FF
-after their repairs. The ECO route was stopped after a session of the fast corner alone on the hold pass's
-database read hold 14.8 ps short at FF, and one of the slow corner alone 11.6 ps short at SS, both at
+after their repairs. The ECO route was stopped once sessions of one corner each on the hold pass's database
+read hold 14.8 ps short at FF and 11.6 ps short at SS, both at
 ``u_intake.patch_accepted[0]`` from ``in_valid[1]``. That port's hold budget counts from the mean clock
 arrival (426.9 ps at SS), and the register is clocked 47.6 ps after it.
 
