@@ -13,31 +13,35 @@ if {[design_is_routed]} {
   exit
 }
 
-# The router has no incremental mode. Run 10 left the wires in place with every net's guides, and the
-# router routed the whole block again over its own wires (1.9 million markers, then a crash at 29.6 GB);
-# run 14 cleared the guides of the nets that kept their wires, and the router crashed after 67 minutes at
-# 31 GB with 289 nets to route (exit 139). So every wire is taken out and the whole block is routed again
-# from its guides: the global routes of the untouched nets, whose pins the ECO left in place, and the
-# incremental global routes of the ECO's nets.
+# The wires of every net that the ECO left alone stay in place. Given a block that comes in routed, the
+# router's first three iterations route only the nets without a wire and rip up no other, and the later
+# ones repair markers as in any route. Run 10's route of this kind marked 1.9 million violations and
+# crashed, and run 14's, with the guides of the kept nets cleared, crashed too, and neither cause was
+# found. Since then the nets that gained or lost a pin lose their wires as well (flow/eco_cells.tcl).
+# Each net to route needs guides, from the ECO's incremental global route.
 set block [design_block]
-set destroyed 0
+set kept 0
+set unrouted {}
 set unguided {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+    incr kept
+    continue
   }
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided [$net getName]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
   }
 }
 if {[llength $unguided] > 0} {
   fail "[llength $unguided] nets have no guides to route from, first [lindex $unguided 0]"
 }
-puts "eco: wires of $destroyed nets taken out, every net routed again from its guides"
+puts "eco: [llength $unrouted] nets to route, the wires of $kept kept"
 
 set route_stage eco_route
 source [file join [file dirname [info script]] routing.tcl]
