@@ -208,9 +208,10 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib 
 ABSTRACT_CHECK = CHECK_DB=$(FINAL).odb timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
   scripts/check_abstract
 
-.PHONY: check_abstract test_check_abstract check_views test_check_views check_model test_check_model
+.PHONY: check_abstract test_check_abstract check_views test_check_views check_model test_check_model check_gds \
+  test_check_gds
 
-views: $(VIEW_FILES) check_abstract check_views check_model
+views: $(VIEW_FILES) check_abstract check_views check_model check_gds
 
 define views_session
 	@mkdir -p $(LOGS) $(REPORTS) $(VIEWS)
@@ -321,6 +322,38 @@ test_check_model: $(VIEW_FILES)
 	    echo "$$name: check passed a bad model"; failed=1; \
 	  elif ! grep -qF -- "$$expected" $$log; then echo "$$name: check failed without '$$expected' (see $$log)"; failed=1; \
 	  else echo "$$name: rejected ($$expected)"; fi; \
+	done; exit $$failed
+
+# the GDS against the abstract: one top cell, its outline, every pin's shape and label, the macros placed and
+# no cell left empty, and the views' copy byte for byte the final GDS
+GDS_CHECK = timeout $(STAGE_TIMEOUT) $(PYTHON_EXE) scripts/check_gds
+check_gds: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+	$(GDS_CHECK) $(VIEWS) $(FINAL).gds
+
+# Each case writes a broken copy of the views' GDS into a folder that links the other views, and the check
+# must reject it with the reason after '# expect:', which the intact views must not give. A broken copy is
+# deleted once checked, because each is as large as the routed GDS.
+GDS_CASES := $(sort $(wildcard tests/cases/check_gds/*.py))
+test_check_gds: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(BUILD)/cases/check_gds
+	@failed=0; test -n "$(GDS_CASES)" || { echo "no cases in tests/cases/check_gds"; failed=1; }; \
+	intact=$(BUILD)/cases/check_gds/intact.log; \
+	$(GDS_CHECK) $(VIEWS) $(FINAL).gds > $$intact 2>&1; \
+	if ! grep -q '^check_gds: ' $$intact; then echo "intact views: the check did not finish (see $$intact)"; failed=1; \
+	else echo "intact views: $$(grep '^check_gds: ' $$intact)"; fi; \
+	for case in $(GDS_CASES); do \
+	  name=$$(basename $$case .py); folder=$(BUILD)/cases/check_gds/$$name; log=$$folder.log; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  for view in $(VIEWS)/*; do ln -s $$(realpath $$view) $$folder/; done; \
+	  rm -f $$folder/$(DESIGN).gds; \
+	  if ! $(PYTHON_EXE) $$case $(VIEWS)/$(DESIGN).gds $$folder/$(DESIGN).gds > $$folder.edit.log 2>&1; then \
+	    echo "$$name: edit failed (see $$folder.edit.log)"; failed=1; rm -f $$folder/$(DESIGN).gds; continue; fi; \
+	  if grep -qF -- "$$expected" $$intact; then echo "$$name: the intact views give '$$expected' too"; failed=1; \
+	  elif $(GDS_CHECK) $$folder $(VIEWS)/$(DESIGN).gds > $$log 2>&1; then echo "$$name: check passed a bad GDS"; failed=1; \
+	  elif ! grep -qF -- "$$expected" $$log; then echo "$$name: check failed without '$$expected' (see $$log)"; failed=1; \
+	  else echo "$$name: rejected ($$expected)"; fi; \
+	  rm -f $$folder/$(DESIGN).gds; \
 	done; exit $$failed
 
 clean: clean_backend
