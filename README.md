@@ -187,6 +187,7 @@ it.
 | `make ... REVISION=tpr_wb` | the same for the weighted-balancing revision, into `build/tpr_wb/` |
 | `make views` | GDS, LEF abstract, late and early Liberty models at SS, TT and FF, netlist, SPEF and SDC of each mode, from the final database, then `check_abstract`, `check_views` and `check_model` on them |
 | `make test_check_abstract`, `make test_check_views`, `make test_check_model` | each view check on broken copies of the views |
+| `make check_gds`, `make test_check_gds` | the views' GDS against their LEF abstract and the final GDS, and that check on broken copies of the GDS |
 | `make model` | the Murphi models (outside CI) |
 | `make -j 2 signoff` | both revisions from a clean checkout: every stage to GDS, ECO included, and the views of each, then the whole `signoff run` of each and the project's own checks on each; routers and sign-off runs take turns, because no two fit the machine's memory at once |
 | `make signoff-tpr`, `make signoff-tpr_wb` | the same for one revision (`tpr_wb`'s sign-off needs the base's final database, so it builds the base too) |
