@@ -1,4 +1,4 @@
-# expect: pin in_ready: no shape on
+# expect: pin in_ready: no shape of net in_ready on
 # every shape on the pin layer under the label of in_ready is removed
 import sys
 
