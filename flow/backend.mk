@@ -331,8 +331,9 @@ check_gds: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
 	$(GDS_CHECK) $(VIEWS) $(FINAL).gds
 
 # Each case writes a broken copy of the views' GDS into a folder that links the other views, and the check
-# must reject it with the reason after '# expect:', which the intact views must not give. A broken copy is
-# deleted once checked, because each is as large as the routed GDS.
+# must reject it with the reason after '# expect:', which the intact views must not give. The views' GDS
+# stands in for the final GDS, so every copy also fails the byte comparison. A broken copy is deleted once
+# checked, because each is as large as the routed GDS.
 GDS_CASES := $(sort $(wildcard tests/cases/check_gds/*.py))
 test_check_gds: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/cases/check_gds
