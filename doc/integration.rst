@@ -441,8 +441,24 @@ and 5.6 ps at FF in the late models, and 5.3 ps late at FF in the early one. Eve
 within 5 ps at every corner, and the inputs agree to 0.0 ps. Until the cause is found, a chip that reads the
 ``tpr_wb`` models should give ``in_ready`` 6 ps more setup margin than they show.
 
-No check has read the GDS in ``build/<revision>/views``. It is a byte copy of the final GDS, which sign-off
-reads, and the netlist there is a byte copy of the one that ``check_scan_shift`` reads.
+``check_gds`` reads the GDS in ``build/<revision>/views`` against the abstract beside it and fails unless all of
+the following hold:
+
+- The GDS is a byte copy of the final GDS, which sign-off reads, and has one top cell, ``tpr``.
+- The outline box (235/0) equals the abstract's ``SIZE`` at its ``ORIGIN``, no shape reaches beyond it, and the
+  abstract's ``FOREIGN`` is ``tpr 0 0``.
+- Every layer that holds a shape is a layer of the kit. The flow's GDS writer once put the floorplan's
+  placement blockages on 31/0, which the kit does not have.
+- Every pin of the abstract, supplies included, has a pin shape of its own net that overlaps the abstract's
+  rectangle and a label inside it, and no label names a pin that the abstract lacks.
+- Eight ``fakeregfile_128x64``, four ``fakeram_256x64`` and eight ``fakeregfile_64x64`` are placed inside the
+  outline, as empty cells for the memory compiler's layouts, and every other cell placed has shapes.
+
+``make test_check_gds`` gives it thirteen broken copies of the GDS (a renamed top cell, a label removed, moved
+out of its pin or naming no pin, a pin shape removed or given another net's name, a shape outside the outline,
+an outline one unit short, a shape on 31/0, an emptied standard cell, a deleted macro, a truncated file and a
+file written again with the same layout), and it rejects each with its reason. The netlist in the views folder
+is a byte copy of the one that ``check_scan_shift`` reads.
 
 In run 15's view sessions, each SPEF read back leaves 754 drivers without parasitics, because they drive no wire:
 666 are the clock tree's balancing loads (``clkload*``), whose outputs are unconnected by design, 16 are the

@@ -22,6 +22,10 @@ technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
+# The technology streams placement blockages onto a layer that the kit does not have (31/0), which a hand-off
+# GDS must not carry.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 
 layout = db.Layout()
 layout.read(args.def_file, options)

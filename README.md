@@ -160,8 +160,9 @@ it will sit above 54% in this outline.
 - After `repair_timing -hold`, OpenROAD's timer kept paths as they were before the repair's undone edits, and
   reported hold met where it was not (run 25). The ECO now reads its timing again after the repair. The
   stages before routing still judge their hold repair on the timer's own report.
-- No check reads the GDS in the views folder, a byte copy of the final GDS that sign-off reads. The other
-  views are read by `check_abstract` and `check_views` at the end of `make views`; `check_views` was added
+- `check_gds`, added after run 25, reads the GDS in the views folder against the abstract. It has run only on a
+  GDS streamed from a placed database, where it passed and rejected each of its broken copies, and not yet on a
+  final GDS. The other views are read by `check_abstract` and `check_views` at the end of `make views`; `check_views` was added
   after release 1.0 and passed on run 23's views of both revisions and run 24's of `tpr`. `check_model` times each
   corner's late and early models against flat timing of the netlist and SPEF, and on run 24's views of `tpr` they
   agree within 3.8 ps. On run 25's views of `tpr_wb` they agree within 5 ps at every port but `in_ready`, whose
@@ -185,7 +186,7 @@ it.
 | `make ci` | the test command (`.ci/run` runs it at `-j 3`): sign-off of lock, design, bench, mutants and coverage for both revisions; the base's flow through global placement and scan stitching; the early sign-off on the placed database; the floorplan and scan check, and its check on broken inputs |
 | `make synth`, `make floorplan`, ..., `make place`, `make global_route`, `make gds` | the flow stage by stage, into `build/$(REVISION)/` |
 | `make ... REVISION=tpr_wb` | the same for the weighted-balancing revision, into `build/tpr_wb/` |
-| `make views` | GDS, LEF abstract, late and early Liberty models at SS, TT and FF, netlist, SPEF and SDC of each mode, from the final database, then `check_abstract`, `check_views` and `check_model` on them |
+| `make views` | GDS, LEF abstract, late and early Liberty models at SS, TT and FF, netlist, SPEF and SDC of each mode, from the final database, then `check_abstract`, `check_views`, `check_model` and `check_gds` on them |
 | `make test_check_abstract`, `make test_check_views`, `make test_check_model` | each view check on broken copies of the views |
 | `make check_gds`, `make test_check_gds` | the views' GDS against their LEF abstract and the final GDS, and that check on broken copies of the GDS |
 | `make model` | the Murphi models (outside CI) |
