@@ -37,7 +37,7 @@ def read_measures(path):
     measures = {}
     for count, line in enumerate(lines[1:], 2):
         fields = line.split()
-        if len(fields) != 5 or fields[1] not in {"setup", "hold", "late", "early"} or fields[2] not in {"rise", "fall"}:
+        if len(fields) != 5 or fields[1] not in {"setup", "hold", "late", "early", "load"} or fields[2] not in {"rise", "fall"}:
             stop(f"{path} line {count}: unparsed: {line}")
         port, check, edge, derated, raw = fields
         values = tuple(None if value == "none" else number(value, f"{path} line {count}") for value in (derated, raw))
@@ -59,6 +59,28 @@ def measure(measures, port, check, edge):
     if values[0] is None:
         stop(f"{port}: the model has a {check} {edge} arc, but no path was found")
     return values
+
+
+# a one-axis table's value at a load, linear between its points and beyond its ends, as the timer reads it
+def table_value(index, values, load, where):
+    if index is None:
+        if len(values) != 1:
+            stop(f"{where}: {len(values)} values and no index")
+        return values[0]
+    if len(index) != len(values) or len(index) < 2:
+        stop(f"{where}: {len(values)} values for {len(index)} index points")
+    upper = next((position for position, point in enumerate(index) if point >= load), len(index) - 1)
+    upper = min(max(upper, 1), len(index) - 1)
+    low, high = index[upper - 1], index[upper]
+    return values[upper - 1] + (values[upper] - values[upper - 1]) * (load - low) / (high - low)
+
+
+# every number of each quoted row
+def row_values(line, where):
+    rows = QUOTED.findall(line)
+    if len(rows) != 1:
+        stop(f"{where}: expected one row of values in {line.strip()}")
+    return [number(item.strip(), where) for item in rows[0].split(",")]
 
 
 # every number of each quoted row, changed
@@ -94,13 +116,18 @@ def main():
     valued = False
     continued = False
     used = set()
+    table_index = None
+    anchors = []
+    units = {}
     for count, line in enumerate(model.read_text().splitlines(), 1):
         where = f"{model.name} line {count}"
         late_line = early_line = line
 
         # table values
-        # A clock-to-output table is scaled by the ratio of the arrivals rather than moved by their difference,
-        # because the derate scales the output driver's delay at every load, not only at the constraints' load.
+        # A clock-to-output table is first moved so that it gives the measured arrival at the output's load from
+        # the constraints, with the pin capacitance that the model adds to it, and then scaled by the ratio of
+        # the arrivals rather than moved by their difference, because the derate scales the output driver's
+        # delay at every load, not only at the constraints' load.
         if continued or (table is not None and line.strip().startswith("values(")):
             if not continued and valued:
                 stop(f"{where}: second values in table {table[1]} of {pin}")
@@ -114,11 +141,18 @@ def main():
             elif kind == "delay":
                 derated_late, raw_late = measure(measures, pin, "late", edge)
                 derated_early, _ = measure(measures, pin, "early", edge)
+                _, load = measure(measures, pin, "load", edge)
                 if raw_late <= 0:
                     stop(f"{where}: {pin} has a latest arrival of {raw_late} ps")
-                late_line = change_values(line, lambda value: value * derated_late / raw_late, where)
-                early_line = change_values(line, lambda value: value * derated_early / raw_late, where)
-                used.update({(pin, "late", edge), (pin, "early", edge)})
+                if continued:
+                    stop(f"{where}: clock-to-output table {table[1]} of {pin} has more than one row")
+                if pins[pin].get("capacitance") is None:
+                    stop(f"{where}: {pin} has no capacitance")
+                shift = raw_late - table_value(table_index, row_values(line, where), load + pins[pin]["capacitance"], where)
+                anchors.append((shift, f"{pin} {edge}"))
+                late_line = change_values(line, lambda value: (value + shift) * derated_late / raw_late, where)
+                early_line = change_values(line, lambda value: (value + shift) * derated_early / raw_late, where)
+                used.update({(pin, "late", edge), (pin, "early", edge), (pin, "load", edge)})
             else:
                 change_values(line, lambda value: value, where)
             late.append(late_line)
@@ -151,6 +185,7 @@ def main():
                 pins[pin]["arcs"].append(arc)
             elif arc is not None:
                 valued = False
+                table_index = None
                 if arc["type"] is None:
                     stop(f"{where}: table {name} of {pin} before its timing_type")
                 if arc["type"] in CHECK_ARCS and name in CONSTRAINT_TABLES:
@@ -175,8 +210,15 @@ def main():
             elif name == "bus":
                 bus = None
         elif complex_attribute:
-            if table is not None and complex_attribute.group(1) not in {"index_1", "index_2", "index_3"}:
-                stop(f"{where}: {complex_attribute.group(1)} in table {table[1]} of {pin}")
+            attribute, arguments = complex_attribute.groups()
+            if table is not None and attribute not in {"index_1", "index_2", "index_3"}:
+                stop(f"{where}: {attribute} in table {table[1]} of {pin}")
+            if table is not None and table[0] == "delay":
+                if attribute != "index_1":
+                    stop(f"{where}: clock-to-output table {table[1]} of {pin} has more than one axis")
+                table_index = row_values(line, where)
+            if stack == ["library"] and attribute == "capacitive_load_unit":
+                units["capacitance"] = arguments.replace(" ", "").lower()
         elif simple:
             attribute, value = simple.groups()
             value = value.strip('"')
@@ -187,6 +229,10 @@ def main():
                 arc["check"] = CHECK_ARCS.get(value)
             elif stack and stack[-1] == "pin" and attribute == "direction":
                 pins[pin]["direction"] = value
+            elif stack and stack[-1] == "pin" and attribute == "capacitance":
+                pins[pin]["capacitance"] = number(value, where)
+            elif stack == ["library"] and attribute == "time_unit":
+                units["time"] = value.lower()
             elif stack and stack[-1] == "bus" and attribute == "direction":
                 buses[bus] = value
         elif line.strip():
@@ -198,6 +244,9 @@ def main():
         stop(f"{model.name}: ends inside group {stack[-1] if stack else 'values'}")
     if library is None:
         stop(f"{model.name}: no library group")
+    # the measures are in ps and fF
+    if units != {"time": "1ps", "capacitance": "1,ff"}:
+        stop(f"{model.name}: units {units}, expected a time unit of 1ps and a capacitive load unit of 1,ff")
 
     # every timed port has its arcs, and every arc its measure
     for pin, record in pins.items():
@@ -210,6 +259,8 @@ def main():
         if port not in pins:
             stop(f"port {port} is not a pin of {model.name}")
         for check, edges in checks.items():
+            if check == "load":
+                continue
             for edge, values in edges.items():
                 if values[0] is not None and (port, check, edge) not in used:
                     stop(f"{port}: {check} {edge} is timed, but {model.name} has no arc for it")
@@ -217,6 +268,8 @@ def main():
     # largest corrections of each kind
     corrections = {}
     for port, check, edge in used:
+        if check == "load":
+            continue
         derated, raw = measures[port][check][edge]
         if check in {"setup", "hold"}:
             change = raw - derated
@@ -230,6 +283,12 @@ def main():
         what = "check" if check in {"setup", "hold"} else "clock-to-output at the constraints' load"
         print(f"{check} {what}: {len(found)} tables, {found[0][0]:+.1f} ({found[0][1]}) to "
               f"{found[-1][0]:+.1f} ps ({found[-1][1]})")
+
+    anchors.sort()
+    if not anchors:
+        stop("no clock-to-output table set to its arrival")
+    print(f"clock-to-output set to the arrival at the load: {len(anchors)} tables, {anchors[0][0]:+.1f} "
+          f"({anchors[0][1]}) to {anchors[-1][0]:+.1f} ps ({anchors[-1][1]})")
 
     late_path.write_text("\n".join(late) + "\n")
     early_path.write_text("\n".join(early) + "\n")

@@ -125,14 +125,14 @@ set_propagated_clock [all_clocks]
 read_spef $views/${top}_$view.spef
 report_parasitic_annotation
 
-set model $::env(REPORT_DIR)/${top}_model_$view
-write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $top $model.lib
-
-# derates of the model
-# write_timing_model sets the derates aside while it builds the arcs, and each output gets one table per edge,
-# from its latest arrival. Every port is therefore timed again here with the derates and without them, and
-# flow/model_derates.py moves the arcs by the difference into a late and an early model. An input that
-# reaches no endpoint, unread or held by case analysis, still reports a slack, so it is measured as untimed.
+# port timing for the model
+# Each port is timed with the derates and without them before the model is written: written first, the model
+# left the timer without the outputs' loads, and run 26's in_ready then read 16.3 ps early at SS, its 15.5 ps
+# of wire to the pin left out. Each output's load from the constraints is kept beside its arrivals, so that
+# flow/model_derates.py can set every clock-to-output table to the measured arrival at that load. The
+# model's own table misses the delay of the wire from the last cell to the pin, which it counts as pin
+# capacitance, and was 3.5 ps early at in_ready at SS in run 26. An input that reaches no endpoint, unread or
+# held by case analysis, still reports a slack, so it is measured as untimed.
 proc port_timing {} {
   set timing {}
   foreach port [all_inputs -no_clocks] {
@@ -145,7 +145,9 @@ proc port_timing {} {
     }
   }
   foreach port [all_outputs] {
+    set load [expr {1e15 * ([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max])}]
     foreach edge {rise fall} {
+      dict set timing [get_full_name $port] load $edge $load
       foreach {check side} {late max early min} {
         set arrival none
         foreach end [find_timing_paths -to $port -path_delay ${side}_$edge] {
@@ -164,6 +166,9 @@ proc port_timing {} {
 set derated [port_timing]
 unset_timing_derate
 set raw [port_timing]
+
+set model $::env(REPORT_DIR)/${top}_model_$view
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $top $model.lib
 
 set file [open $model.derates w]
 puts $file "port check edge derated raw"
