@@ -244,6 +244,15 @@ the figure was not taken.
      - 0
      - 0
      - 18,488 (57.7%) (``tpr_wb``)
+   * - 26
+     - both revisions from synthesis on a new host; ECO route of the changed nets alone (crashed), views timed before the model
+     - ``tpr``: sign-off PASS; ``tpr_wb``: global route
+     - +13.5 (``tpr``); +10.1 (``tpr_wb``, global-route estimate)
+     - 0
+     - +7.9 (``tpr``)
+     - 0
+     - 0 (``tpr``)
+     - 16,588 (51.9%) (``tpr``)
 
 Records
 -------
@@ -274,3 +283,4 @@ Records
    23_release
    24_clock_sinkless
    25_wb_flow
+   26_rebuild

@@ -4,18 +4,18 @@ tpr,bench_intake_to_port_cycles,13
 tpr,bench_unsplit_patches_per_kcycle,2000
 tpr,bench_workload_window_end_ns,5187
 tpr,bench_workload_window_start_ns,483
-tpr,cell_area_um2,9647.4
+tpr,cell_area_um2,9659.48
 tpr,core_area_um2,32352.2
 tpr,die_area_um2,33939
 tpr,excepted_endpoints,0
 tpr,exceptions,2
-tpr,hold_slack_ns,0.008931
+tpr,hold_slack_ns,0.007884
 tpr,period_ns,1.176
-tpr,power_mw,139.533
-tpr,setup_slack_ns,0.010339
+tpr,power_mw,139.562
+tpr,setup_slack_ns,0.013465
 tpr,synth_cells,56146
 tpr,timed_endpoints,47582
-tpr,wire_length_um,608018
+tpr,wire_length_um,608312
 tpr_wb,bench_cycles,9514
 tpr_wb,bench_intake_to_port_cycles,13
 tpr_wb,bench_unsplit_patches_per_kcycle,2000
