@@ -305,17 +305,23 @@ loaded the fast model took the slow corner's clock-to-output and hid hold at the
 of the functional constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise count
 into every arc, and with the port budgets counted from the ``clk`` pin, as the arcs are.
 
-``write_timing_model`` sets the derates aside while it computes the arcs, and it gives each output one
-clock-to-output table per edge, taken from the latest arrival. The session therefore times every port again,
-on the same database, parasitics and constraints, once with the functional mode's derates (5% on cells and
-wires, 10% on the SRAM macros) and once without. ``flow/model_derates.py`` raises each setup and hold
-constraint by the slack that the derates take from its port and edge. It scales each clock-to-output table by
-the ratio of the derated arrival to the arrival without derates, the latest arrival in the late model and the
-earliest in the early model. A table is scaled rather than shifted because the derate also applies to the
-output driver's delay at other loads. The two models have the same pins and the same setup and hold arcs. The
-clock-tree arcs of ``clk`` are left as written, without derates. The measurements are kept in
-``build/<revision>/reports/tpr_model_<corner>.derates``. No model covers scan shift, for which flat timing
-with ``tpr.v``, the SPEF and ``tpr_scan_shift.sdc`` serves.
+The session times every port before it writes the model, on the same database, parasitics and constraints,
+once with the functional mode's derates (5% on cells and wires, 10% on the SRAM macros) and once without, and
+records each output's load from the constraints (5 fF). ``write_timing_model`` then writes the arcs without the
+derates, one clock-to-output table per output edge, taken from the latest arrival and indexed by the load on
+the model's pin. It adds the block's own wire on that port to the pin as capacitance, so the chip sees the
+constraints' load plus that capacitance. The table lumps that wire at the driver and misses its resistance,
+and in run 26 a port with 15.5 ps of wire between its output buffer and its pin (``in_ready``) came out
+3.5 ps early at SS. Timed after ``write_timing_model`` instead of before it, the ports had read without their
+loads. ``flow/model_derates.py`` raises each setup and hold constraint by the slack that the derates take
+from its port and edge. It moves each clock-to-output table so that it gives the measured arrival without
+derates at the constraints' load plus the pin capacitance, and then scales it by the ratio of the derated
+arrival to that arrival, the latest arrival in the late model and the earliest in the early model. A table
+is scaled rather than shifted for the derate because the derate also applies to the output driver's delay at
+other loads. Away from the constraints' load the tables follow the output driver's own Liberty table. The two
+models have the same pins and the same setup and hold arcs. The clock-tree arcs of ``clk`` are left as
+written, without derates. The measurements are kept in ``build/<revision>/reports/tpr_model_<corner>.derates``.
+No model covers scan shift, for which flat timing with ``tpr.v``, the SPEF and ``tpr_scan_shift.sdc`` serves.
 
 The late model is for setup and maximum-delay analysis and the early model for hold. OpenSTA 3.1.0 and
 OpenROAD read them as the maximum and minimum library of one corner. Because the models already carry the
@@ -431,15 +437,18 @@ paths from each input and to each output, setup on the late model and hold on th
 the two differ by more than 5 ps (``MODEL_TOLERANCE``). ``make test_check_model`` gives it six broken copies
 (a missing pin, a truncated model, the slow model under the fast model's name, a clock-to-output table moved
 by 100 ps, a setup constraint moved by 100 ps, and the late model in place of the early one), and it rejects
-each with its reason. On run 24's views of ``tpr`` it passed. The inputs agree to 0.0 ps at every corner. The
-outputs differ by at most 3.3 ps at SS and TT and 3.8 ps at FF, each at ``in_ready``. At every output the
-models are early by 0.2 to 3.8 ps, which is optimistic for setup and pessimistic for hold by that much. With
-the late model in place of the early one, hold at the outputs was 81.3 ps optimistic at SS.
+each with its reason. On run 26's views of ``tpr`` it passed, and the models agree with flat timing to 0.0 ps
+at every one of the 1,981 timed ports at SS, TT and FF. At the outputs that agreement follows from the tables
+being set to the measured arrivals at the constraints' load. What the check then shows at the outputs is that
+the chip's timer reads each table at that load plus the pin capacitance, as ``flow/model_derates.py``
+assumes, and applies the derates as intended. It does not test the tables at other loads. The tables moved by
+-15.0 to -9.7 ps at SS, -9.7 to -6.9 ps at TT and -6.8 to -5.2 ps at FF, so ``write_timing_model`` alone gives
+clock-to-output arcs up to 15 ps late at the constraints' load.
 
-On run 25's views of ``tpr_wb`` the check fails at one port. ``in_ready`` is 5.2 ps early at SS, 4.9 ps at TT
-and 5.6 ps at FF in the late models, and 5.3 ps late at FF in the early one. Every other port of the 2,000 is
-within 5 ps at every corner, and the inputs agree to 0.0 ps. Until the cause is found, a chip that reads the
-``tpr_wb`` models should give ``in_ready`` 6 ps more setup margin than they show.
+The models of run 24 and run 25 were written before this change. Their ports had been timed after
+``write_timing_model``, without the outputs' loads, and the tables had not been moved. They agreed with flat
+timing within 3.8 ps on ``tpr`` (run 24) and within 5 ps at every port of ``tpr_wb`` but ``in_ready``, which was
+5.2 ps early at SS and 5.6 ps at FF (run 25), because the two errors mostly cancelled.
 
 ``check_gds`` reads the GDS in ``build/<revision>/views`` against the abstract beside it and fails unless all of
 the following hold:
@@ -457,8 +466,10 @@ the following hold:
 ``make test_check_gds`` gives it thirteen broken copies of the GDS (a renamed top cell, a label removed, moved
 out of its pin or naming no pin, a pin shape removed or given another net's name, a shape outside the outline,
 an outline one unit short, a shape on 31/0, an emptied standard cell, a deleted macro, a truncated file and a
-file written again with the same layout), and it rejects each with its reason. The netlist in the views folder
-is a byte copy of the one that ``check_scan_shift`` reads.
+file written again with the same layout), and it rejects each with its reason. On run 26's views of ``tpr`` it
+passed in 6 s (2,011 signal pins, 2 supplies, 2,013 labels, 20 macros and 174 cell types placed), and each
+broken copy of that GDS was rejected. The netlist in the views folder is a byte copy of the one that
+``check_scan_shift`` reads.
 
 In run 15's view sessions, each SPEF read back leaves 754 drivers without parasitics, because they drive no wire:
 666 are the clock tree's balancing loads (``clkload*``), whose outputs are unconnected by design, 16 are the

@@ -372,8 +372,8 @@ read their timing again from the parasitics after the hold repair, because OpenR
 they were before the repair's undone edits (run 25 read hold met at FF where an endpoint was 14.7 ps short).
 Each hold miss left then gets a delay cell at the endpoint's own pin, the smallest that mends it, unless the
 endpoint has less than 150 ps of setup at SS, more than the slowest delay cell takes there. The ECO route then
-routes the whole block again from its guides: routing only the ECO's nets had crashed the router in runs 10
-and 14. The finishing stage stops on any pin over its slew or capacitance
+routes the whole block again from its guides: routing only the ECO's nets had crashed the router in runs 10,
+14 and 26. The finishing stage stops on any pin over its slew or capacitance
 limit at SS, TT or FF on the extracted wires.
 
 Resets and test

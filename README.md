@@ -42,29 +42,32 @@ All figures rest on the SRAM macros' typical-only views and are estimates.
 
 ### After release 1.0
 
-The flow in this repository differs from release 1.0 in five ways. The clock-tree stage removes the
+The flow in this repository differs from release 1.0 in seven ways. The clock-tree stage removes the
 buffers that the port clock gates' taps leave with nothing to drive (48 in `tpr` and 54 in `tpr_wb` in
 release 1.0). The ECO's hold pass runs at FF alone, because with SS loaded beside it `axi_clk` took the slow
 latency up to its gate. The ECO times the nets that it changes on their global routes, reads its timing
 again after each hold repair, whose own report can be stale, and gives each hold miss left a delay cell at
 the endpoint's pin. The finishing stage stops on any pin over its slew or capacitance limit. `make views`
-writes a late and an early timing model for each corner, with the derates that `write_timing_model` leaves
-out, and `check_model` compares them with flat timing.
+writes a late and an early timing model for each corner, timed before `write_timing_model` and set to the
+measured arrivals at the constraints' load, and `check_model` compares them with flat timing. The GDS no
+longer carries the floorplan's placement blockages, and `check_gds` reads the views' GDS against the abstract.
 
-Run 24 rebuilt `tpr` with the first three changes from the clock tree to sign-off, at commit a3b57c0:
-SIGNOFF PASS, with every own check passing. Setup is +10.3 ps at SS, hold +8.9 ps at FF, the port registers
-lie 40.6 ps from the mean arrival at SS (55.4 in release 1.0), the worst data slew is 284.5 ps, clock slew
-48.9 ps, IR drop 2.26% and 2.72%, and utilization 51.8%. Its final database was made by the ECO before the
-fourth change, so a clean `make signoff` would route its ECO again. Its views passed `check_model`.
+Run 26 rebuilt `tpr` from synthesis on a new host with this flow (commit 4244f51 for its views, the stages
+before them unchanged since 183a7aa): **SIGNOFF PASS**, with every own check passing. Setup is +13.5 ps at
+SS, hold +7.9 ps at FF, no pin is over its slew or capacitance limit (worst slew 248.8 ps), clock slew is
+48.1 ps at TT, the port registers lie 41.8 ps from the mean arrival at SS, IR drop is 2.26% on `VDD` and
+2.72% on `VSS`, and utilization 51.9%. Its views pass `check_abstract`, `check_views`, `check_model` (0.0 ps
+from flat timing at every port and corner) and `check_gds`.
 
 Run 25 routed and signed off `tpr_wb` with the flow of commit cfa3302, from run 24's global route: SIGNOFF
 PASS, with the `[frozen]` check against run 24's base. Setup is +9.0 ps at SS, hold +9.4 ps at FF, the port
 registers lie 47.3 ps from the mean arrival at SS (50.9 in release 1.0), the worst data slew is 246.2 ps,
 clock slew 47.4 ps, IR drop 2.33% and 2.46%, and utilization 57.7%, which `check_cells` still fails. Its
-views fail `check_model` at one port, `in_ready`, by up to 0.6 ps over the 5 ps allowed.
+views were written before the views' change and failed `check_model` at `in_ready`. Its build folder was lost
+with the host, and run 26 has taken it to global route again, with run 24's figures.
 
-`signoff.csv` holds run 24's figures for `tpr` and run 25's for `tpr_wb`. No release run has been made with
-this flow. The table below gives release 1.0's figures.
+`signoff.csv` holds run 26's figures for `tpr` and run 25's for `tpr_wb`. No release run has been made with
+this flow, and `tpr_wb` has not been signed off with it. The table below gives release 1.0's figures.
 
 ## Targets and results
 
@@ -109,6 +112,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 20, 21 | scratch changes on 54770da, given in their records | 33ae5cf |
 | 22 | b41200a, from a clean clone; stopped in the sign-off | b0ea82f |
 | 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
+| 26 | 183a7aa to the detailed route, ECO at b2edc4a, views at 4244f51 (`tpr`) | 15d54bd |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -141,18 +145,31 @@ it will sit above 54% in this outline.
   at hold repair (run 20); the logic mapped for area, 50.1% after placement, but the weighted pick loop then
   missed the period by 275 ps and the repair left it 150.7 ps short after an hour (run 21). The limit is the
   one-cycle weighted pick, whose delay-mapped logic is the difference.
-- `tpr`'s final database (run 24) predates the ECO's changes of run 25, and no release run has been made
-  with the flow after release 1.0.
+- `tpr_wb` has not been signed off with the flow of this commit, and no release run has been made with it.
+  Run 26 signed off `tpr` and took `tpr_wb` to global route, with run 24's figures, before its router.
 - The ECO's buffer for a net that its slew repair leaves over the limit is placed at the centre of the
   over-limit loads. Since run 24 the finishing stage judges every pin's slew and capacitance on the extracted
   wires at SS, TT and FF and stops on any over its limit, but the ECO itself does not place the buffer again.
   In run 19 it took one net of `tpr_wb` to 60.1 ps.
 - Shift-mode hold: no stage before the ECO times the shift mode's port budgets. The ECO hold pass does, at FF
   alone since run 24.
-- The ECO's incremental global routes accept overflow (two gcells on M3 in run 24's hold pass), which the ECO
-  route, routing every net again, clears. Each names a congestion report for the global router
-  (`reports/eco_congestion.rpt`, `reports/eco_hold_congestion.rpt`). No ECO since has overflowed, so no such
-  report has been read.
+- The ECO's incremental global routes accept overflow, which the ECO route, routing every net again, clears.
+  Each names a congestion report for the global router (`reports/eco_congestion.rpt`,
+  `reports/eco_hold_congestion.rpt`), but the router writes none after `-end_incremental`: in run 26 the hold
+  pass of `tpr` ended with `GRT-0115` (routing finished with congestion) and no report file, so the overflow
+  of an ECO is not measured.
+- The ECO reads its timing again after each repair from its global routes and the SPEF extracted before the
+  repair, and that SPEF still holds the old wire of every net that the repair split or changed. In run 26 it
+  read `tpr` at -3.2 ps of setup at SS after the repair, on a path through the net of `_79440_` timed with the
+  17 fF of wire that it had before the repair put `wire18037` on it, where the repair's own timer read
+  +12.8 ps. The routed result is judged by the finishing stage and sign-off, but the ECO's decisions on
+  the changed nets rest on those old wires.
+- The ECO route routes the whole block again, in 71 to 81 minutes a revision (runs 23 and 25).
+  Routing only the changed nets, with every other wire kept, has failed three times: run 10 (1.9 million
+  violations, crash at 29.6 GB), run 14 (guides of the kept nets cleared, crash after 67 minutes) and run 26
+  (the wires of every net whose pins changed taken out, 1.9 million violations in the first iteration and a
+  crash after 26 minutes at 33 GB, with 339 nets to route). The cause inside the router is not found; on a
+  small block the same recipe routed cleanly.
 - Sessions of the flow that hold several corners count the port budgets from one register chosen for all of
   them, while sign-off, one corner at a time, chooses one for each. In run 25 the ECO stage, at SS and FF,
   read hold at SS +16.7 ps where a session of SS alone read `u_intake.patch_accepted[0]` at -11.6 ps. The
@@ -160,16 +177,14 @@ it will sit above 54% in this outline.
 - After `repair_timing -hold`, OpenROAD's timer kept paths as they were before the repair's undone edits, and
   reported hold met where it was not (run 25). The ECO now reads its timing again after the repair. The
   stages before routing still judge their hold repair on the timer's own report.
-- `check_gds`, added after run 25, reads the GDS in the views folder against the abstract. It has run only on a
-  GDS streamed from a placed database, where it passed and rejected each of its broken copies, and not yet on a
-  final GDS. The other views are read by `check_abstract` and `check_views` at the end of `make views`; `check_views` was added
-  after release 1.0 and passed on run 23's views of both revisions and run 24's of `tpr`. `check_model` times each
-  corner's late and early models against flat timing of the netlist and SPEF, and on run 24's views of `tpr` they
-  agree within 3.8 ps. On run 25's views of `tpr_wb` they agree within 5 ps at every port but `in_ready`, whose
-  clock-to-output is 5.2 ps early at SS and 5.6 ps at FF in the late models and 5.3 ps late at FF in the early
-  one, so `check_model` fails there. The cause is not found. The single model per corner that release 1.0
-  ships lacks the derates and times hold at the outputs on the latest clock-to-output. Written the same way
-  from run 24's base, such a model was optimistic by up to 59.6 ps in setup and 34.3 ps in hold at SS.
+- `check_model` times each corner's late and early models against flat timing of the netlist and SPEF, at the
+  constraints' output load only. Since run 26 the clock-to-output tables are set to the measured arrivals at
+  that load, so the check's 0.0 ps there shows that the timer reads them as intended, not how they follow
+  other loads, where they take the slope of each output driver's own Liberty table. `write_timing_model`
+  alone gave tables 9.7 to 15.0 ps late at SS at that load in run 26. The single model per corner that
+  release 1.0 ships lacks the derates and times hold at the outputs on the latest clock-to-output. Written the
+  same way from run 24's base, such a model was optimistic by up to 59.6 ps in setup and 34.3 ps in hold at SS.
+  `tpr_wb`'s views have not been written with the current scripts.
 
 ## Tools
 
