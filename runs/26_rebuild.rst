@@ -14,14 +14,15 @@ Commits during the run
 ----------------------
 
 The clone moved to later commits while the run went on. Each stage ran with the scripts that its stamp names,
-and no stage before the ECO had an input that changed.
+and no stage before the ECO had an input that changed, so the stages to the detailed route are those of
+183a7aa.
 
 .. list-table::
    :header-rows: 1
 
    * - Commit
      - Change
-     - Stages it reran
+     - Stages first run with it
    * - 37770c7
      - ECO route of the nets without a wire alone, every other wire kept
      - ``tpr``'s ECO, hold pass and ECO route (crashed, below)
@@ -29,7 +30,7 @@ and no stage before the ECO had an input that changed.
      - no placement blockages in the GDS, ``check_gds`` on the views' GDS
      - GDS and views
    * - b2edc4a
-     - the ECO route of 183a7aa again
+     - the ECO route of 183a7aa again, its comment extended by this run
      - ``tpr``'s ECO, hold pass and ECO route
    * - 4244f51
      - the views' port timing before ``write_timing_model``, tables set to the measured arrival

@@ -52,8 +52,9 @@ writes a late and an early timing model for each corner, timed before `write_tim
 measured arrivals at the constraints' load, and `check_model` compares them with flat timing. The GDS no
 longer carries the floorplan's placement blockages, and `check_gds` reads the views' GDS against the abstract.
 
-Run 26 rebuilt `tpr` from synthesis on a new host with this flow (commit 4244f51 for its views, the stages
-before them unchanged since 183a7aa): **SIGNOFF PASS**, with every own check passing. Setup is +13.5 ps at
+Run 26 rebuilt `tpr` from synthesis on a new host with this flow, the stages to finishing with the scripts of
+183a7aa (the ECO route's differ from them in a comment only), the GDS with those of a8aec18 and the views
+with those of 4244f51: **SIGNOFF PASS**, with every own check passing. Setup is +13.5 ps at
 SS, hold +7.9 ps at FF, no pin is over its slew or capacitance limit (worst slew 248.8 ps), clock slew is
 48.1 ps at TT, the port registers lie 41.8 ps from the mean arrival at SS, IR drop is 2.26% on `VDD` and
 2.72% on `VSS`, and utilization 51.9%. Its views pass `check_abstract`, `check_views`, `check_model` (0.0 ps
@@ -112,7 +113,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 20, 21 | scratch changes on 54770da, given in their records | 33ae5cf |
 | 22 | b41200a, from a clean clone; stopped in the sign-off | b0ea82f |
 | 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
-| 26 | 183a7aa to the detailed route, ECO at b2edc4a, views at 4244f51 (`tpr`) | 15d54bd |
+| 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51 (`tpr`) | 15d54bd |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
