@@ -205,9 +205,13 @@ tpr_wb
 routers fit the host. Its detailed route started after ``tpr``'s sign-off. It has not been signed off with
 this flow.
 
+On ``tpr``'s views, ``make test_check_views`` rejected each of its ten broken copies and ``make
+test_check_model`` each of its six, with the intact views passing. ``.ci/run`` passed on commit 4aae237 in a
+fresh clone with an empty ``HOME`` and a bare environment, at low priority beside ``tpr_wb``'s router:
+``ci: 8 passed, 0 failed``.
+
 Not run
 -------
 
 - ``tpr_wb`` after global route, and its views.
-- ``make test_check_model`` and ``make test_check_views`` on run 26's views.
 - No release run from one clean checkout and no ``signoff run --release``.
