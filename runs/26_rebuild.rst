@@ -202,8 +202,9 @@ tpr_wb
 ------
 
 ``tpr_wb`` reached global route with run 24's figures and was held there while ``tpr`` routed, because no two
-routers fit the host. Its detailed route started after ``tpr``'s sign-off. It has not been signed off with
-this flow.
+routers fit the host. Its detailed route started after ``tpr``'s sign-off, and its first two iterations left
+19,092 and 1,744 markers, the first as in run 25. The rest of it, its ECO, ECO route, views and sign-off had
+not finished when this record was written, and it has not been signed off with this flow.
 
 On ``tpr``'s views, ``make test_check_views`` rejected each of its ten broken copies and ``make
 test_check_model`` each of its six, with the intact views passing. ``.ci/run`` passed on commit 4aae237 in a
