@@ -6,14 +6,13 @@ the base revision ``tpr`` and the weighted-balancing revision ``tpr_wb``, which 
 pins and the same cell name ``tpr``, so either can be dropped into the same slot. The behaviour at the ports is
 given in the interface document, and the plan behind the figures below in the specification.
 
-The base revision's figures from layout in these notes come from run 15's whole sign-off, which the release
-run of both revisions (run 23, release 1.0) repeated figure for figure, and rest on the SRAM macros'
-typical-only views, so they are estimates. Older figures name their run. Run 10 derived the outline
-again, 161.568 x 210.060 um in place of run 08's 164.16 x 213.30 um, and the pins and outline given here are
-run 10's, which every later run of both revisions keeps. ``tpr_wb`` was signed off in this outline with the
-same pins in run 19 and again in run 23 (SIGNOFF PASS, setup +4.9 ps at SS, hold +10.1 ps at FF, IR drop
-2.46%); it sits at 58.0%
-utilization, above the 54% for which the outline was sized, which changes nothing at its boundary.
+The figures from layout in these notes are those of release 1.1 (run 26) unless they name another run, and
+rest on the SRAM macros' typical-only views, so they are estimates. Run 10 derived the outline again,
+161.568 x 210.060 um in place of run 08's 164.16 x 213.30 um, and the pins and outline given here are run 10's,
+which every later run of both revisions keeps. Both revisions were signed off in run 26, ``tpr_wb`` with the
+``[frozen]`` check of its ports, pins and outline against the base (setup +9.0 ps at SS, hold +9.4 ps at FF,
+IR drop 2.46%). ``tpr_wb`` sits at 57.7% utilization, above the 54% for which the outline was sized, which
+changes nothing at its boundary.
 
 Placement
 ---------
@@ -437,13 +436,14 @@ paths from each input and to each output, setup on the late model and hold on th
 the two differ by more than 5 ps (``MODEL_TOLERANCE``). ``make test_check_model`` gives it six broken copies
 (a missing pin, a truncated model, the slow model under the fast model's name, a clock-to-output table moved
 by 100 ps, a setup constraint moved by 100 ps, and the late model in place of the early one), and it rejects
-each with its reason. On run 26's views of ``tpr`` it passed, and the models agree with flat timing to 0.0 ps
-at every one of the 1,981 timed ports at SS, TT and FF. At the outputs that agreement follows from the tables
+each with its reason. On run 26's views it passed, and the models agree with flat timing to 0.0 ps at every
+timed port at SS, TT and FF (1,981 ports of ``tpr`` and 2,000 of ``tpr_wb``). At the outputs that agreement follows from the tables
 being set to the measured arrivals at the constraints' load. What the check then shows at the outputs is that
 the chip's timer reads each table at that load plus the pin capacitance, as ``flow/model_derates.py``
 assumes, and applies the derates as intended. It does not test the tables at other loads. The tables moved by
--15.0 to -9.7 ps at SS, -9.7 to -6.9 ps at TT and -6.8 to -5.2 ps at FF, so ``write_timing_model`` alone gives
-clock-to-output arcs up to 15 ps late at the constraints' load.
+-15.0 to -9.7 ps at SS, -9.7 to -6.9 ps at TT and -6.8 to -5.2 ps at FF on ``tpr`` (-15.5 to -9.7 ps at SS
+on ``tpr_wb``), so ``write_timing_model`` alone gives clock-to-output arcs up to 15.5 ps late at the
+constraints' load. ``make test_check_model`` was run on the views of ``tpr`` only.
 
 The models of run 24 and run 25 were written before this change. Their ports had been timed after
 ``write_timing_model``, without the outputs' loads, and the tables had not been moved. They agreed with flat
@@ -468,7 +468,7 @@ out of its pin or naming no pin, a pin shape removed or given another net's name
 an outline one unit short, a shape on 31/0, an emptied standard cell, a deleted macro, a truncated file and a
 file written again with the same layout), and it rejects each with its reason. On run 26's views of ``tpr`` it
 passed in 6 s (2,011 signal pins, 2 supplies, 2,013 labels, 20 macros and 174 cell types placed), and each
-broken copy of that GDS was rejected. The netlist in the views folder is a byte copy of the one that
+broken copy of that GDS was rejected. On those of ``tpr_wb`` it passed in 7 s. The netlist in the views folder is a byte copy of the one that
 ``check_scan_shift`` reads.
 
 In run 15's view sessions, each SPEF read back leaves 754 drivers without parasitics, because they drive no wire:

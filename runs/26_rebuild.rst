@@ -202,17 +202,74 @@ tpr_wb
 ------
 
 ``tpr_wb`` reached global route with run 24's figures and was held there while ``tpr`` routed, because no two
-routers fit the host. Its detailed route started after ``tpr``'s sign-off, and its first two iterations left
-19,092 and 1,744 markers, the first as in run 25. The rest of it, its ECO, ECO route, views and sign-off had
-not finished when this record was written, and it has not been signed off with this flow.
+routers fit the host. Its detailed route started after ``tpr``'s sign-off and went from 19,092 markers to 0 in
+seven iterations (19,092, 1,744, 970, 18, 7, 7, 0) in 105 minutes. The ECO gave 112 new or resized cells and
+removed 9, and its hold pass 32 more, four of them delay cells at the pins of hold misses. The run was stopped
+during the ECO route, and the stage was started again from the hold pass's database. The stamps named no
+other stage. The ECO route went from 19,306 markers to 0 in seven iterations (19,306, 1,763, 921, 29, 12, 12,
+0) in 75 minutes, at a peak of 32.6 GB.
+
+.. code-block:: text
+
+   slow setup worst slack 9.0
+   fast hold worst slack 9.4
+   finish: no pin over its slew or capacitance limit at slow, typical, fast
+   SIGNOFF PASS tpr_wb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   slack/setup/func/SS: 0.008975 ns (at least 0), g_cluster[5].u_port.released$_SDFFE_PN0P_/QN to
+     u_const_store.g_pair[0].g_bank[1].u_bank.u_macro/raddr_in[1]
+   slack/hold/func/FF: 0.009357 ns (at least 0), g_cluster[4].u_port.range_words[57]$_DFF_P_/QN to
+     g_cluster[4].u_port.cl_data[116]$_DFF_P_/D
+   clocks/port_skew/func/SS/clk: 0.047284 ns (at most 0.0588), u_arbiter.done_valid_pin[1]$_SDFF_PN0_/CLK
+   frozen/ports, frozen/pins, frozen/outline: 0 changes
+   ir/drop/VDD: 2.333 % (at most 3), 14.7 mV at clkbuf_macro_9
+   ir/drop/VSS: 2.4605 % (at most 3), 15.5 mV at clkbuf_macro_27
+   check_scan_shift: pass scan_chains_shifted 16
+   check_four_state: pass unknown_control_outputs 0
+   check_cells: FAIL slvt_share_pct 2.8 utilization_pct 57.7
+   check_port_clocks: pass port_clock_offset_ps 47.3
+   check_m7_tracks: pass m7_top_track_shapes 0 m8_m9_signal_shapes 0
+
+The worst paths at SS and FF:
+
+.. code-block:: text
+
+   setup, SS: released/CLK 0.5332, /QN 0.6009 ... raddr_in[1] of the constant-store macro 1.5422;
+              required 1.5512 (uncertainty -0.0350, reconvergence +0.0348, setup -0.0500), slack +0.0090 ns
+   hold, FF:  range_words[57]/CLK 0.2620, /QN 0.2932, _081252_ 0.3031, _081255_ 0.3187, _081414_ 0.3301,
+              cl_data[116]/D 0.3310; clock at cl_data[116] 0.3316 behind a clone of the beat gate
+
+Every figure of the sign-off, the finishing stage and ``signoff.csv`` is that of run 25, which made this
+database from the same inputs, and the layout picture is byte for byte run 25's
+(``img/tpr_wb_run25_routed.png``). Worst data slew is 246.2 ps at SS, clock slew 47.4 ps at TT, power
+141.7 mW and wire 700,755 um. ``check_cells`` fails on utilization, as in every run of ``tpr_wb`` since run 17.
+
+The views were written with the scripts of 4244f51 for the first time on ``tpr_wb``. ``check_abstract``,
+``check_views``, ``check_model`` and ``check_gds`` passed, ``check_model`` with every model at 0.0 ps from
+flat timing at SS, TT and FF (2,000 ports compared at each corner, ten without timing). The clock-to-output
+tables moved by -15.5 to -9.7 ps at SS, -9.9 to -6.9 ps at TT and -7.0 to -5.2 ps at FF.
 
 On ``tpr``'s views, ``make test_check_views`` rejected each of its ten broken copies and ``make
 test_check_model`` each of its six, with the intact views passing. ``.ci/run`` passed on commit 4aae237 in a
 fresh clone with an empty ``HOME`` and a bare environment, at low priority beside ``tpr_wb``'s router:
 ``ci: 8 passed, 0 failed``.
 
+Release bars
+------------
+
+``signoff run --release`` ran on each revision's final database in a folder of its own, ``tpr`` beside
+``tpr_wb``'s finishing and sign-off, and ``tpr_wb`` after it:
+
+.. code-block:: text
+
+   SIGNOFF PASS tpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tpr_wb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both recorded the same figures as the sign-off runs. The release bars compare each figure with
+``signoff.csv`` (``record``), which passed with every figure within its tolerance.
+
 Not run
 -------
 
-- ``tpr_wb`` after global route, and its views.
-- No release run from one clean checkout and no ``signoff run --release``.
+- ``make test_check_views`` and ``make test_check_model`` on ``tpr_wb``'s views.
+- The run is not one ``make signoff`` of a single commit. The stages ran with the scripts that their stamps
+  name (table above), so its databases are those that a clean run of 4aae237 makes, but no such run was made.

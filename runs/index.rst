@@ -246,13 +246,13 @@ the figure was not taken.
      - 18,488 (57.7%) (``tpr_wb``)
    * - 26
      - both revisions from synthesis on a new host; ECO route of the changed nets alone (crashed), views timed before the model
-     - ``tpr``: sign-off PASS; ``tpr_wb``: global route
-     - +13.5 (``tpr``); +10.1 (``tpr_wb``, global-route estimate)
+     - both: sign-off PASS and release bars passed (release 1.1); ``tpr_wb``'s ``check_cells`` fails
+     - +13.5 (``tpr``); +9.0 (``tpr_wb``)
      - 0
-     - +7.9 (``tpr``)
+     - +7.9 (``tpr``); +9.4 (``tpr_wb``)
      - 0
-     - 0 (``tpr``)
-     - 16,588 (51.9%) (``tpr``)
+     - 0
+     - 16,588 (51.9%) (``tpr``); 18,683 (57.7%) (``tpr_wb``)
 
 Records
 -------

@@ -8,67 +8,44 @@ table emits API-order tokens to primitive reassembly. The block is implemented f
 the level `tpr`, with 20 SRAM macros. It ships in two revisions with one outline and one set of pins: the
 base revision `tpr` and the weighted-balancing revision `tpr_wb`, selected by `REVISION`.
 
-![routed layout of run 15, standard cells in green, filler cells left out](runs/img/tpr_run15_routed.png)
+![routed layout of run 26, standard cells in green, filler cells left out](runs/img/tpr_run26_routed.png)
 
-The picture of `tpr_wb` (run 19) is `runs/img/tpr_wb_run19_routed.png`.
+The picture of `tpr_wb` (runs 25 and 26) is `runs/img/tpr_wb_run25_routed.png`.
 
 The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, `design_review.rst`,
 `models.rst`, `verification.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-Both revisions are **signed off**, and this is **release 1.0**, whose design files and figures are those of
-commit b41200a. Run 23, one `make -j 2 signoff` in a clean clone of that commit, rebuilt both revisions to
-GDS and views and gave SIGNOFF PASS in the whole sign-off of each, with every own check passing except
-`tpr_wb`'s utilization (58.0% against 54%, open below). `signoff run --release` then passed on each revision
-(run 23). Every figure below that run 23 measured came out as before. Run 22, the first try of that release
-run, was stopped in the sign-off and its build folder lost.
+Both revisions are **signed off**, and this is **release 1.1**, whose design files and scripts are those of
+commit 4aae237 and whose figures are those of run 26. Run 26 rebuilt both revisions from synthesis on a new
+host to GDS and views, and gave SIGNOFF PASS in the whole sign-off of each (`tpr` 28 groups passed, `tpr_wb`
+29 with `frozen` among them: the base's ports, pins and outline). Every own check passes except `tpr_wb`'s
+utilization (57.7% against 54%, open below). `signoff run --release` then passed on each revision (run 26).
+Each stage of run 26 ran with the scripts that its stamp names. The stages changed after 183a7aa only in the
+ECO route's comment, the GDS and the views, so its databases are those that one `make signoff` of 4aae237
+makes, but that run, from a clean clone of one commit, was not made.
 
-The base revision `tpr` gave SIGNOFF PASS in its whole `signoff run signoff/tpr.toml` (both modes, SS, TT and
-FF, on the final GDS) in runs 15, 17, 19 and 23, with every own check passing. Run 17 rebuilt it from a clean
-clone of commit c1027c8 byte for byte as run 15, and run 19, at commit 54770da, kept that database, its ECO
-stage giving a byte-identical result. Setup is +7.5 ps at SS, hold +6.7 ps at FF, no slew or capacitance pin
-is over its limit, clock slew is 48.8 ps at TT, the port registers lie 55.4 ps from the mean arrival at SS
-(58.8 allowed), and static IR drop is 2.26% on `VDD` and 2.72% on `VSS`.
+Release 1.0 (commit b41200a, run 23) was signed off in the same way. Release 1.1 differs from it in seven
+ways. The clock-tree stage removes the buffers that the port clock gates' taps leave with nothing to drive
+(48 in `tpr` and 54 in `tpr_wb` in release 1.0). The ECO's hold pass runs at FF alone, because with SS
+loaded beside it `axi_clk` took the slow latency up to its gate. The ECO times the nets that it changes on
+their global routes, reads its timing again after each hold repair, whose own report can be stale, and gives
+each hold miss left a delay cell at the endpoint's pin. The finishing stage stops on any pin over its slew or
+capacitance limit. `make views` writes a late and an early timing model for each corner, timed before
+`write_timing_model` and set to the measured arrivals at the constraints' load, and `check_model` compares
+them with flat timing. The GDS no longer carries the floorplan's placement blockages, and `check_gds` reads
+the views' GDS against the abstract.
 
-The weighted-balancing revision `tpr_wb` gave SIGNOFF PASS in its whole `signoff run signoff/tpr_wb.toml` in
-runs 19 and 23 (30 groups passed, `frozen` among them: the base's ports, pins and outline), after the ECO stage was
-given a buffer for nets that its slew repair cannot see (run 17 had failed on five pins of one such net).
-Setup is +4.9 ps at SS, hold +10.1 ps at FF, the worst slew 262.5 ps against 320, and IR drop 2.46%. Its own
-checks pass except `check_cells`: it sits at 58.0% utilization, above the 54% for which the outline was
-sized, and three attempts (runs 18, 20 and 21) did not bring it down; it stays open below.
+The base revision `tpr` has setup +13.5 ps at SS and hold +7.9 ps at FF, no pin over its slew or capacitance
+limit (worst slew 248.8 ps), clock slew 48.1 ps at TT, the port registers within 41.8 ps of the mean arrival
+at SS, IR drop 2.26% on `VDD` and 2.72% on `VSS`, and 51.9% utilization. The weighted-balancing revision
+`tpr_wb` has setup +9.0 ps, hold +9.4 ps, worst slew 246.2 ps, clock slew 47.4 ps, port registers within
+47.3 ps, IR drop 2.33% and 2.46%, and 57.7% utilization, which `check_cells` fails. Its run 26 database and
+every figure of it are those of run 25, made from the same inputs. The views of both pass `check_abstract`,
+`check_views`, `check_model` (0.0 ps from flat timing at every port and corner) and `check_gds`.
 
 All figures rest on the SRAM macros' typical-only views and are estimates.
-
-### After release 1.0
-
-The flow in this repository differs from release 1.0 in seven ways. The clock-tree stage removes the
-buffers that the port clock gates' taps leave with nothing to drive (48 in `tpr` and 54 in `tpr_wb` in
-release 1.0). The ECO's hold pass runs at FF alone, because with SS loaded beside it `axi_clk` took the slow
-latency up to its gate. The ECO times the nets that it changes on their global routes, reads its timing
-again after each hold repair, whose own report can be stale, and gives each hold miss left a delay cell at
-the endpoint's pin. The finishing stage stops on any pin over its slew or capacitance limit. `make views`
-writes a late and an early timing model for each corner, timed before `write_timing_model` and set to the
-measured arrivals at the constraints' load, and `check_model` compares them with flat timing. The GDS no
-longer carries the floorplan's placement blockages, and `check_gds` reads the views' GDS against the abstract.
-
-Run 26 rebuilt `tpr` from synthesis on a new host with this flow, the stages to finishing with the scripts of
-183a7aa (the ECO route's differ from them in a comment only), the GDS with those of a8aec18 and the views
-with those of 4244f51: **SIGNOFF PASS**, with every own check passing. Setup is +13.5 ps at
-SS, hold +7.9 ps at FF, no pin is over its slew or capacitance limit (worst slew 248.8 ps), clock slew is
-48.1 ps at TT, the port registers lie 41.8 ps from the mean arrival at SS, IR drop is 2.26% on `VDD` and
-2.72% on `VSS`, and utilization 51.9%. Its views pass `check_abstract`, `check_views`, `check_model` (0.0 ps
-from flat timing at every port and corner) and `check_gds`.
-
-Run 25 routed and signed off `tpr_wb` with the flow of commit cfa3302, from run 24's global route: SIGNOFF
-PASS, with the `[frozen]` check against run 24's base. Setup is +9.0 ps at SS, hold +9.4 ps at FF, the port
-registers lie 47.3 ps from the mean arrival at SS (50.9 in release 1.0), the worst data slew is 246.2 ps,
-clock slew 47.4 ps, IR drop 2.33% and 2.46%, and utilization 57.7%, which `check_cells` still fails. Its
-views were written before the views' change and failed `check_model` at `in_ready`. Its build folder was lost
-with the host, and run 26 has taken it to global route again, with run 24's figures.
-
-`signoff.csv` holds run 26's figures for `tpr` and run 25's for `tpr_wb`. No release run has been made with
-this flow, and `tpr_wb` has not been signed off with it. The table below gives release 1.0's figures.
 
 ## Targets and results
 
@@ -78,27 +55,27 @@ from the flow's own reports on estimated parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +7.5 ps at SS (sign-off, runs 15, 17, 19 and 23) | +4.9 ps at SS (sign-off, runs 19 and 23) | 15, 19, 23 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +6.7 ps at FF in both modes (sign-off, runs 15, 17, 19 and 23) | +10.1 ps at FF (sign-off, runs 19 and 23) | 15, 19, 23 |
-| Slew, capacitance | Liberty's limits | none over; worst slew 252.9 ps at SS against 320 (sign-off, runs 15 and 23) | none over; worst slew 262.5 ps at SS (sign-off, runs 19 and 23; run 17 had 5 pins over) | 15, 19, 23 |
-| Clock slew | 60 ps at TT | 48.8 ps (sign-off, runs 15 and 23) | 44.5 ps (sign-off, runs 19 and 23) | 15, 19, 23 |
-| Port registers about the mean arrival | within 58.8 ps | 55.4 ps at SS, 45.0 at TT, 38.7 at FF (sign-off, runs 15 and 23) | 50.9 ps (sign-off, runs 19 and 23); 50.5 ps at SS (`check_port_clocks`, runs 19 and 23) | 15, 19, 23 |
-| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, runs 15 and 23) | 2.46% worst rail (sign-off, runs 17, 19 and 23) | 15, 19, 23 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +13.5 ps at SS (sign-off, run 26) | +9.0 ps at SS (sign-off, runs 25 and 26) | 26 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +7.9 ps at FF in both modes (sign-off, run 26) | +9.4 ps at FF in both modes (sign-off, runs 25 and 26) | 26 |
+| Slew, capacitance | Liberty's limits | none over; worst slew 248.8 ps at SS against 320 (sign-off, run 26) | none over; worst slew 246.2 ps at SS (sign-off, runs 25 and 26) | 26 |
+| Clock slew | 60 ps at TT | 48.1 ps (sign-off, run 26) | 47.4 ps (sign-off, runs 25 and 26) | 26 |
+| Port registers about the mean arrival | within 58.8 ps | 41.8 ps at SS, 34.1 at TT, 29.3 at FF (sign-off, run 26) | 47.3 ps at SS, 40.7 at TT, 41.8 at FF (sign-off, run 26); 47.3 ps at SS (`check_port_clocks`, run 26) | 26 |
+| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 26) | 2.33% VDD, 2.46% VSS (sign-off, runs 25 and 26) | 26 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 52.1% (`check_cells`, runs 15, 17 and 23) | 58.0%, `check_cells` fails (runs 17, 19 and 23); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 15, 19, 23 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 51.9% (`check_cells`, run 26) | 57.7%, `check_cells` fails (runs 25 and 26); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 26 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
-| Scan | 16 chains within 5%, shift through every chain | 16 chains of 645 to 646 flops shift through (`check_scan_shift`, final netlists of runs 15 and 23) | 16 chains shift through (`check_scan_shift`, final netlists of runs 19 and 23) | 15, 19, 23 |
-| Four-state control outputs after reset | none unknown | none (`check_four_state`, runs 15 and 23) | none (`check_four_state`, runs 19 and 23) | 15, 19, 23 |
-| SLVT share | <= 28% of cells | 2.0% (`check_cells`, runs 15 and 23, final) | 2.9% (`check_cells`, runs 19 and 23, final) | 15, 19, 23 |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, runs 15 and 23) | the same (`check_m7_tracks`, runs 19 and 23) | 15, 19, 23 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (runs 15, 17, 19 and 23) | pass, frozen pins included (runs 19 and 23) | 15, 19, 23 |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains of 645 to 646 flops shift through (`check_scan_shift`, final netlist of run 26) | 16 chains shift through (`check_scan_shift`, final netlist of run 26) | 26 |
+| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 26) | none (`check_four_state`, run 26) | 26 |
+| SLVT share | <= 28% of cells | 1.9% (`check_cells`, run 26, final) | 2.8% (`check_cells`, run 26, final) | 26 |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 26) | the same (`check_m7_tracks`, run 26) | 26 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 26) | pass, frozen pins included (run 26) | 26 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19 and 23), release bars passed (run 23) | SIGNOFF PASS (runs 19 and 23), release bars passed (run 23) | 15, 19, 23 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23 and 26), release bars passed (runs 23 and 26) | SIGNOFF PASS (runs 19, 23, 25 and 26), release bars passed (runs 23 and 26) | 23, 26 |
 
 | Run | Made by the scripts of | Record |
 |---|---|---|
@@ -113,7 +90,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 20, 21 | scratch changes on 54770da, given in their records | 33ae5cf |
 | 22 | b41200a, from a clean clone; stopped in the sign-off | b0ea82f |
 | 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
-| 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51 (`tpr`) | 15d54bd |
+| 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, RECORD26 |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -139,15 +116,17 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- `tpr_wb` at 57.7% utilization against 54% in run 25, 58.0% in release 1.0 (`check_cells` fails). Its added logic is 23.9% of the base's at
-  synthesis, against the 8% on which the outline was sized, and the 54% allows 10,541 um2 of cells and taps
-  beside the macros, against 11,825 um2 in run 19. Three attempts missed: two exact restructurings of the
+- `tpr_wb` at 57.7% utilization against 54% in runs 25 and 26 and release 1.1, 58.0% in release 1.0
+  (`check_cells` fails). Its added logic is 23.9% of the base's at synthesis, against the 8% on which the
+  outline was sized, and the 54% allows 10,541 um2 of cells and taps beside the macros, against 11,825 um2 in
+  run 19. Three attempts missed: two exact restructurings of the
   weighted pick, -112 um2 at synthesis (run 18); synthesis's fanout buffers removed before placement, -15 um2
   at hold repair (run 20); the logic mapped for area, 50.1% after placement, but the weighted pick loop then
   missed the period by 275 ps and the repair left it 150.7 ps short after an hour (run 21). The limit is the
   one-cycle weighted pick, whose delay-mapped logic is the difference.
-- `tpr_wb` has not been signed off with the flow of this commit, and no release run has been made with it.
-  Run 26 signed off `tpr` and took `tpr_wb` to global route, with run 24's figures, before its router.
+- Release 1.1 was not made by one `make signoff` of one commit from a clean clone. Run 26 ran each stage with
+  the scripts that its stamp names, across 183a7aa to 4aae237, and a stage is redone only when its inputs'
+  content changes.
 - The ECO's buffer for a net that its slew repair leaves over the limit is placed at the centre of the
   over-limit loads. Since run 24 the finishing stage judges every pin's slew and capacitance on the extracted
   wires at SS, TT and FF and stops on any over its limit, but the ECO itself does not place the buffer again.
@@ -183,9 +162,8 @@ it will sit above 54% in this outline.
   that load, so the check's 0.0 ps there shows that the timer reads them as intended, not how they follow
   other loads, where they take the slope of each output driver's own Liberty table. `write_timing_model`
   alone gave tables 9.7 to 15.0 ps late at SS at that load in run 26. The single model per corner that
-  release 1.0 ships lacks the derates and times hold at the outputs on the latest clock-to-output. Written the
+  release 1.0 shipped lacks the derates and times hold at the outputs on the latest clock-to-output. Written the
   same way from run 24's base, such a model was optimistic by up to 59.6 ps in setup and 34.3 ps in hold at SS.
-  `tpr_wb`'s views have not been written with the current scripts.
 
 ## Tools
 
