@@ -252,7 +252,7 @@ the figure was not taken.
      - +7.9 (``tpr``); +9.4 (``tpr_wb``)
      - 0
      - 0
-     - 16,588 (51.9%) (``tpr``); 18,683 (57.7%) (``tpr_wb``)
+     - 16,588 (51.9%) (``tpr``); 18,488 (57.7%) (``tpr_wb``)
 
 Records
 -------

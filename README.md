@@ -90,7 +90,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 20, 21 | scratch changes on 54770da, given in their records | 33ae5cf |
 | 22 | b41200a, from a clean clone; stopped in the sign-off | b0ea82f |
 | 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
-| 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, RECORD26 |
+| 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, 91a56af |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
