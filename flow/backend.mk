@@ -152,17 +152,34 @@ $(BUILD)/detail_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route,$(BUILD)/global_route.odb)
 
+# parasitics of a routed database, from a session that writes no database
+define extract_session
+	@mkdir -p $(LOGS) $(@D)
+	@echo "== $1"
+	@start=$$(date +%s); \
+	IN_DB=$2 OUT_SPEF=$@ timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  -log $(LOGS)/$1.log flow/extract.tcl > /dev/null; status=$$?; \
+	echo "$1 $$(( $$(date +%s) - start )) s, exit $$status" >> $(LOGS)/times.txt; \
+	tail -n 3 $(LOGS)/$1.log; exit $$status
+endef
+
 # the last setup and hold misses, repaired on the routed database and routed again incrementally
-$(STAMPS)/eco.sha: flow/eco.tcl flow/eco_cells.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb $(FUNC_SDC) FORCE
+$(STAMPS)/eco.sha: flow/eco.tcl flow/eco_cells.tcl flow/extract.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb \
+  $(FUNC_SDC) FORCE
 	$(call stamp,$(SETTINGS))
-$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+$(BUILD)/eco/before.spef: $(STAMPS)/eco.sha
+	$(call extract_session,eco_extract,$(BUILD)/detail_route.odb)
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha $(BUILD)/eco/before.spef
 	$(call openroad_stage,eco,$(BUILD)/detail_route.odb)
 
 # hold again, generated clocks and the shift mode's port budgets included
-$(STAMPS)/eco_hold.sha: flow/eco_hold.tcl flow/eco_cells.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb $(FUNC_SDC) FORCE
+$(STAMPS)/eco_hold.sha: flow/eco_hold.tcl flow/eco_cells.tcl flow/extract.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb \
+  $(FUNC_SDC) FORCE
 	$(call stamp,$(SETTINGS))
+$(BUILD)/eco_hold/before.spef: $(STAMPS)/eco_hold.sha
+	$(call extract_session,eco_hold_extract,$(BUILD)/eco.odb)
 $(BUILD)/eco_hold.odb: private CORNERS = $(ECO_HOLD_CORNERS)
-$(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold.sha
+$(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold.sha $(BUILD)/eco_hold/before.spef
 	$(call openroad_stage,eco_hold,$(BUILD)/eco.odb)
 
 $(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/routing.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_hold.odb FORCE

@@ -13,12 +13,11 @@ hold_apart_from_generated_clocks
 # timing on the routed wires
 # The global routes give the nets that the repair creates or changes their wires. Without them those nets
 # were timed with no wire at all (EST-0027), and run 25's hold repair put a delay cell on in_valid[1] that
-# left u_intake.head[8] 18.7 ps short of setup at SS once routed.
+# left u_intake.head[8] 18.7 ps short of setup at SS once routed. The SPEF is extracted in a session of its
+# own (flow/extract.tcl), so that this database keeps its wires as routed.
 set eco_dir [file rootname $::env(OUT_DB)]
 file mkdir $eco_dir
 estimate_parasitics -global_routing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/before.spef
 foreach corner $corners {
   read_spef -corner $corner $eco_dir/before.spef
 }
@@ -146,9 +145,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(EC
 eco_mend_hold $eco_dir/before.spef $eco_dir/tight_setup.txt eco
 
 eco_legalize_and_unroute $before eco
-# The ECO route takes out every wire and routes the whole block again from these guides, and its
-# detailed routing clears a few overflowing gcells (run 24's hold pass left two on M3), so congestion
-# is reported here rather than stopping the stage.
+# The ECO route routes the changed nets from these guides, and its detailed routing clears a few
+# overflowing gcells (run 24's hold pass left two on M3), so congestion is reported here rather than
+# stopping the stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 report_design_area
 write_stage

@@ -25,12 +25,10 @@ foreach port [all_inputs -no_clocks] {
 set_input_delay {*}$shift_arrival -min 0 -add_delay $shift_inputs
 set_output_delay {*}$shift_arrival -min 0 -add_delay [all_outputs]
 
-# the routed nets' extracted wires, and the global routes of the nets that the ECO left unrouted
+# the routed nets' wires as extracted by flow/extract.tcl, and the global routes of the nets that the ECO left unrouted
 set eco_dir [file rootname $::env(OUT_DB)]
 file mkdir $eco_dir
 estimate_parasitics -global_routing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/before.spef
 foreach corner $corners {
   read_spef -corner $corner $eco_dir/before.spef
 }
@@ -42,9 +40,9 @@ use_delay_cells_for_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_mend_hold $eco_dir/before.spef [file rootname $::env(IN_DB)]/tight_setup.txt eco_hold
 eco_legalize_and_unroute $before eco_hold
-# The ECO route takes out every wire and routes the whole block again from these guides, and its
-# detailed routing clears a few overflowing gcells (run 24's hold pass left two on M3), so congestion
-# is reported here rather than stopping the stage.
+# The ECO route routes the changed nets from these guides, and its detailed routing clears a few
+# overflowing gcells (run 24's hold pass left two on M3), so congestion is reported here rather than
+# stopping the stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_hold_congestion.rpt
 report_design_area
 write_stage

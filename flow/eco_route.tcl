@@ -13,33 +13,34 @@ if {[design_is_routed]} {
   exit
 }
 
-# Routing only the ECO's nets has failed three times on this block. Run 10 left the wires in place with every
-# net's guides, and the router marked 1.9 million violations over them and crashed at 29.6 GB; run 14 cleared
-# the guides of the nets that kept their wires, and the router crashed after 67 minutes at 31 GB with 289
-# nets to route; run 26 kept wires and guides again, with the wires of every net whose pins changed taken
-# out, and the router marked 1.9 million violations in its first iteration and crashed after 26 minutes at
-# 33 GB with 339 nets to route (each exit 139). So every wire is taken out and the whole block is routed
-# again from its guides: the global routes of the untouched nets, whose pins the ECO left in place, and the
-# incremental global routes of the ECO's nets.
+# Only the nets without a wire are routed, and every other wire stays in place: on a routed block the
+# router's first three iterations rip up no net that has a wire, and the later ones repair markers as in any
+# route. Run 26's route of this kind marked 1.9 million violations in its first iteration, because the ECO
+# stages ran extract_parasitics on the database that they wrote (flow/extract.tcl). Each net to route
+# needs guides, from the ECO's incremental global routes.
 set block [design_block]
-set destroyed 0
+set kept 0
+set unrouted {}
 set unguided {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+    incr kept
+    continue
   }
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided [$net getName]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
   }
 }
 if {[llength $unguided] > 0} {
   fail "[llength $unguided] nets have no guides to route from, first [lindex $unguided 0]"
 }
-puts "eco: wires of $destroyed nets taken out, every net routed again from its guides"
+puts "eco: [llength $unrouted] nets to route, the wires of $kept kept"
 
 set route_stage eco_route
 source [file join [file dirname [info script]] routing.tcl]
