@@ -1,23 +1,41 @@
-# The ECO stages' cell handling: a record of the cells as routed, and after a repair, legalization of the
-# new and resized cells alone with every other cell locked where it was routed, so that its wires stay
-# valid, and the wires of every net on a changed cell taken out for the ECO route. Sourced by eco.tcl and
-# eco_hold.tcl.
+# The ECO stages' cell handling: a record of the cells and nets as routed, and after a repair, legalization of
+# the new and resized cells alone with every other cell locked where it was routed, so that its wires stay
+# valid, and the wires taken out of every net on a changed cell and every net whose pins changed, which the
+# ECO route routes again. Sourced by eco.tcl and eco_hold.tcl.
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 
 proc eco_record_cells {} {
   set cells {}
   foreach inst [[design_block] getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  return $cells
+  set nets {}
+  foreach net [[design_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  return [dict create cells $cells nets $nets]
 }
 
 proc eco_legalize_and_unroute {before title} {
   set block [design_block]
+  set cells [dict get $before cells]
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -31,9 +49,11 @@ proc eco_legalize_and_unroute {before title} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  puts "$title: [llength $changed] new or resized cells, [expr {[dict size $before] - [llength [$block getInsts]] + [llength $changed]}] cells removed or replaced"
+  puts "$title: [llength $changed] new or resized cells, [expr {[dict size $cells] - [llength [$block getInsts]] + [llength $changed]}] cells removed or replaced"
 
-  # every net on a changed cell is routed again
+  # nets on a changed cell, and nets that gained or lost a pin
+  # A net that a removed buffer merges into another keeps its wire on unchanged cells, and that wire
+  # reaches none of the pins that it gained, an open that the router would not see.
   set touched {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -43,12 +63,23 @@ proc eco_legalize_and_unroute {before title} {
       }
     }
   }
+  set on_cells [dict size $touched]
+  set nets [dict get $before nets]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched $name]} {
+      continue
+    }
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "$title: [dict size $touched] nets routed again"
+  puts "$title: [dict size $touched] nets to route again, $on_cells on changed cells and [expr {[dict size $touched] - $on_cells}] with other pins"
 }
 
 # After repair_timing -hold the timer can keep a path as it was before one of the repair's own undone
