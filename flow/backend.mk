@@ -43,10 +43,10 @@ MEMORY_LOCK ?= $(dir $(BUILD)).route.lock
 # detailed routing took just over three hours on eight threads of a slower host
 ROUTE_TIMEOUT ?= 21600
 
-# ECO on the routed database, timed on its extracted wires, and routed again whole from the guides with
-# the detailed route's settings and threads
-# The ECO route routes every net again, which moves each path's slack by a few ps, so setup is repaired
-# with a margin, and the hold repair leaves that margin of setup.
+# ECO on the routed database, timed on its extracted wires, and its changed nets routed with the detailed
+# route's settings and threads
+# The ECO times its changed nets on their global routes, which their detailed routes move by a few ps, so
+# setup is repaired with a margin, and the hold repair leaves that margin of setup.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 # slew left over the limit less this margin (%) on the extracted wires after the ECO's repair is mended by a
@@ -152,17 +152,34 @@ $(BUILD)/detail_route.odb: private STAGE_TIMEOUT = $(ROUTE_TIMEOUT)
 $(BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route,$(BUILD)/global_route.odb)
 
+# parasitics of a routed database, from a session that writes no database
+define extract_session
+	@mkdir -p $(LOGS) $(@D)
+	@echo "== $1"
+	@start=$$(date +%s); \
+	IN_DB=$2 OUT_SPEF=$@ timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  -log $(LOGS)/$1.log flow/extract.tcl > /dev/null; status=$$?; \
+	echo "$1 $$(( $$(date +%s) - start )) s, exit $$status" >> $(LOGS)/times.txt; \
+	tail -n 3 $(LOGS)/$1.log; exit $$status
+endef
+
 # the last setup and hold misses, repaired on the routed database and routed again incrementally
-$(STAMPS)/eco.sha: flow/eco.tcl flow/eco_cells.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb $(FUNC_SDC) FORCE
+$(STAMPS)/eco.sha: flow/eco.tcl flow/eco_cells.tcl flow/extract.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/detail_route.odb \
+  $(FUNC_SDC) FORCE
 	$(call stamp,$(SETTINGS))
-$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+$(BUILD)/eco/before.spef: $(STAMPS)/eco.sha
+	$(call extract_session,eco_extract,$(BUILD)/detail_route.odb)
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha $(BUILD)/eco/before.spef
 	$(call openroad_stage,eco,$(BUILD)/detail_route.odb)
 
 # hold again, generated clocks and the shift mode's port budgets included
-$(STAMPS)/eco_hold.sha: flow/eco_hold.tcl flow/eco_cells.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb $(FUNC_SDC) FORCE
+$(STAMPS)/eco_hold.sha: flow/eco_hold.tcl flow/eco_cells.tcl flow/extract.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco.odb \
+  $(FUNC_SDC) FORCE
 	$(call stamp,$(SETTINGS))
+$(BUILD)/eco_hold/before.spef: $(STAMPS)/eco_hold.sha
+	$(call extract_session,eco_hold_extract,$(BUILD)/eco.odb)
 $(BUILD)/eco_hold.odb: private CORNERS = $(ECO_HOLD_CORNERS)
-$(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold.sha
+$(BUILD)/eco_hold.odb: $(STAMPS)/eco_hold.sha $(BUILD)/eco_hold/before.spef
 	$(call openroad_stage,eco_hold,$(BUILD)/eco.odb)
 
 $(STAMPS)/eco_route.sha: flow/eco_route.tcl flow/routing.tcl flow/corners.tcl flow/setup.tcl $(BUILD)/eco_hold.odb FORCE
