@@ -43,10 +43,10 @@ MEMORY_LOCK ?= $(dir $(BUILD)).route.lock
 # detailed routing took just over three hours on eight threads of a slower host
 ROUTE_TIMEOUT ?= 21600
 
-# ECO on the routed database, timed on its extracted wires, and its changed nets routed with the detailed
-# route's settings and threads
-# The ECO times its changed nets on their global routes, which their detailed routes move by a few ps, so
-# setup is repaired with a margin, and the hold repair leaves that margin of setup.
+# ECO on the routed database, timed on its extracted wires, and routed again whole from the guides with
+# the detailed route's settings and threads
+# The ECO route routes every net again, which moves each path's slack by a few ps, so setup is repaired
+# with a margin, and the hold repair leaves that margin of setup.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 # slew left over the limit less this margin (%) on the extracted wires after the ECO's repair is mended by a

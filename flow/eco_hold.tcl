@@ -40,9 +40,9 @@ use_delay_cells_for_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_mend_hold $eco_dir/before.spef [file rootname $::env(IN_DB)]/tight_setup.txt eco_hold
 eco_legalize_and_unroute $before eco_hold
-# The ECO route routes the changed nets from these guides, and its detailed routing clears a few
-# overflowing gcells (run 24's hold pass left two on M3), so congestion is reported here rather than
-# stopping the stage.
+# The ECO route takes out every wire and routes the whole block again from these guides, and its detailed
+# routing clears a few overflowing gcells (run 24's hold pass left two on M3), so congestion is reported
+# here rather than stopping the stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_hold_congestion.rpt
 report_design_area
 write_stage

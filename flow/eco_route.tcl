@@ -13,34 +13,33 @@ if {[design_is_routed]} {
   exit
 }
 
-# Only the nets without a wire are routed, and every other wire stays in place: on a routed block the
-# router's first three iterations rip up no net that has a wire, and the later ones repair markers as in any
-# route. Run 26's route of this kind marked 1.9 million violations in its first iteration, because the ECO
-# stages ran extract_parasitics on the database that they wrote (flow/extract.tcl). Each net to route
-# needs guides, from the ECO's incremental global routes.
+# Routing only the ECO's nets, with every other wire kept, has failed four times on this block. The first
+# three (runs 10, 14 and 26) marked 1.9 million violations or crashed, because the ECO stages ran
+# extract_parasitics on the database that they wrote, which rewrites every routed wire (flow/extract.tcl).
+# With that fixed, run 27 routed 339 nets to 4,165 and then 2,007 markers, and its third iteration stopped
+# after 56 minutes with DRT-1231 (a pin without an access point) on the scan input of a flop that the ECO
+# had left alone, on a net that kept its wire. So every wire is taken out and the whole block is routed
+# again from its guides: the global routes of the untouched nets, whose pins the ECO left in place, and the
+# incremental global routes of the ECO's nets.
 set block [design_block]
-set kept 0
-set unrouted {}
+set destroyed 0
 set unguided {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    incr kept
-    continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-    if {[llength [$net getGuides]] == 0} {
-      lappend unguided [$net getName]
-    }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
   }
 }
 if {[llength $unguided] > 0} {
   fail "[llength $unguided] nets have no guides to route from, first [lindex $unguided 0]"
 }
-puts "eco: [llength $unrouted] nets to route, the wires of $kept kept"
+puts "eco: wires of $destroyed nets taken out, every net routed again from its guides"
 
 set route_stage eco_route
 source [file join [file dirname [info script]] routing.tcl]
