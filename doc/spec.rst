@@ -371,10 +371,12 @@ creates or changes are timed on their global routes, and its hold repair leaves 
 read their timing again from the parasitics after the hold repair, because OpenROAD's timer can keep paths as
 they were before the repair's undone edits (run 25 read hold met at FF where an endpoint was 14.7 ps short).
 Each hold miss left then gets a delay cell at the endpoint's own pin, the smallest that mends it, unless the
-endpoint has less than 150 ps of setup at SS, more than the slowest delay cell takes there. The ECO route then
-routes the whole block again from its guides: routing only the ECO's nets had crashed the router in runs 10,
-14 and 26. The finishing stage stops on any pin over its slew or capacitance
-limit at SS, TT or FF on the extracted wires.
+endpoint has less than 150 ps of setup at SS, more than the slowest delay cell takes there. Each pass reads
+the SPEF of a separate session that writes no database, because ``extract_parasitics`` rewrites every routed
+wire, and the rewritten wires read back with shorts (run 27). The ECO route then routes the whole block again
+from its guides. Routing only the ECO's nets failed four times (runs 10, 14, 26 and 27), the last with
+``DRT-1231`` on a pin that the ECO had left alone. The finishing stage stops on any pin over its slew or
+capacitance limit at SS, TT or FF on the extracted wires.
 
 Resets and test
 ---------------

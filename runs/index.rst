@@ -253,6 +253,15 @@ the figure was not taken.
      - 0
      - 0
      - 16,588 (51.9%) (``tpr``); 18,488 (57.7%) (``tpr_wb``)
+   * - 27
+     - ``tpr`` from run 26's detailed route; ECO extraction in a session of its own, ECO route of the changed nets alone
+     - ``tpr``: ECO route stopped (``DRT-1231``) in its third iteration
+     - --
+     - --
+     - --
+     - --
+     - 1,985 markers when it stopped
+     - --
 
 Records
 -------
@@ -284,3 +293,4 @@ Records
    24_clock_sinkless
    25_wb_flow
    26_rebuild
+   27_eco_extraction

@@ -47,6 +47,13 @@ every figure of it are those of run 25, made from the same inputs. The views of 
 
 All figures rest on the SRAM macros' typical-only views and are estimates.
 
+### After release 1.1
+
+The ECO stage and its hold pass extract their parasitics in a session of their own (`flow/extract.tcl`),
+which writes no database, so the databases that they write keep the wires as routed. The SPEF is the same
+as before, and the ECO of `tpr` made release 1.1's edits again from it (run 27). No revision has been routed
+and signed off with this flow yet.
+
 ## Targets and results
 
 Figures rest on the SRAM macros' typical-only views and are estimates. "Run" names the record in `runs/`, and
@@ -91,6 +98,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 22 | b41200a, from a clean clone; stopped in the sign-off | b0ea82f |
 | 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
 | 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, 91a56af |
+| 27 | `tpr`'s ECO from run 26's detailed route: 29dd174 (ECO route of the changed nets alone, failed), 73f00fd | this record's commit |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -144,12 +152,13 @@ it will sit above 54% in this outline.
   17 fF of wire that it had before the repair put `wire18037` on it, where the repair's own timer read
   +12.8 ps. The routed result is judged by the finishing stage and sign-off, but the ECO's decisions on
   the changed nets rest on those old wires.
-- The ECO route routes the whole block again, in 71 to 81 minutes a revision (runs 23 and 25).
-  Routing only the changed nets, with every other wire kept, has failed three times: run 10 (1.9 million
-  violations, crash at 29.6 GB), run 14 (guides of the kept nets cleared, crash after 67 minutes) and run 26
-  (the wires of every net whose pins changed taken out, 1.9 million violations in the first iteration and a
-  crash after 26 minutes at 33 GB, with 339 nets to route). The cause inside the router is not found; on a
-  small block the same recipe routed cleanly.
+- The ECO route routes the whole block again, in 65 to 81 minutes a revision (runs 23, 25 and 26). Routing
+  only the changed nets, with every other wire kept, has failed four times. Runs 10, 14 and 26 marked 1.9
+  million violations or crashed, because the ECO stages had extracted their parasitics in the session that
+  wrote their database, and `extract_parasitics` rewrites every routed wire into one that reads back with
+  shorts (run 27). With that fixed, run 27 routed `tpr`'s 339 changed nets to 4,165 and 2,007 markers, and its
+  third iteration stopped with `DRT-1231` (a pin without an access point) on the scan input of a flop that
+  the ECO had left alone. Its first two iterations took as long as a whole route's.
 - Sessions of the flow that hold several corners count the port budgets from one register chosen for all of
   them, while sign-off, one corner at a time, chooses one for each. In run 25 the ECO stage, at SS and FF,
   read hold at SS +16.7 ps where a session of SS alone read `u_intake.patch_accepted[0]` at -11.6 ps. The
