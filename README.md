@@ -26,8 +26,8 @@ Each stage of run 26 ran with the scripts that its stamp names. The stages chang
 ECO route's comment, the GDS and the views, so its databases are those that one `make signoff` of 4aae237
 makes, but that run, from a clean clone of one commit, was not made.
 
-Release 1.0 (commit b41200a, run 23) was signed off in the same way. Release 1.1 differs from it in seven
-ways. The clock-tree stage removes the buffers that the port clock gates' taps leave with nothing to drive
+Release 1.0 (commit b41200a) was made by run 23, one `make -j 2 signoff` in a clean clone of that commit,
+with the same verdicts. Release 1.1 differs from it in seven ways. The clock-tree stage removes the buffers that the port clock gates' taps leave with nothing to drive
 (48 in `tpr` and 54 in `tpr_wb` in release 1.0). The ECO's hold pass runs at FF alone, because with SS
 loaded beside it `axi_clk` took the slow latency up to its gate. The ECO times the nets that it changes on
 their global routes, reads its timing again after each hold repair, whose own report can be stale, and gives
@@ -98,7 +98,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 22 | b41200a, from a clean clone; stopped in the sign-off | b0ea82f |
 | 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
 | 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, 91a56af |
-| 27 | `tpr`'s ECO from run 26's detailed route: 29dd174 (ECO route of the changed nets alone, failed), 73f00fd | this record's commit |
+| 27 | `tpr`'s ECO from run 26's detailed route: 29dd174 (ECO route of the changed nets alone, failed), 73f00fd | 9347a54 |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
