@@ -80,7 +80,21 @@ Whole-block ECO route with the extraction in a session of its own
 
 Commit 73f00fd ran ``tpr``'s ECO and hold pass again with the extraction in a session of its own and the
 whole-block ECO route: 124 new or resized cells and 7 removed, 213 nets, and 126 nets in the hold pass, as in
-run 26. Its ECO route had not finished when this record was written.
+run 26. The ECO route went from 18,030 markers to 0 in seven iterations (18,030, 1,720, 1,080, 17, 1, 1, 0),
+as in run 26, in 80 minutes (65 in run 26, with ``.ci/run`` beside it for part of this one). The finishing
+stage then read run 26's figures, and the final DEF equals run 26's apart from its header:
+
+.. code-block:: text
+
+   slow setup worst slack 13.5
+   fast hold worst slack 7.9
+   finish: no pin over its slew or capacitance limit at slow, typical, fast
+
+So the database that sign-off judged in run 26 is also the one that this flow makes, and the GDS, views and
+sign-off were not run again.
+
+``.ci/run`` passed on commit 73f00fd in a fresh clone with an empty ``HOME`` and a bare environment:
+``ci: 8 passed, 0 failed``.
 
 Not run
 -------

@@ -255,13 +255,13 @@ the figure was not taken.
      - 16,588 (51.9%) (``tpr``); 18,488 (57.7%) (``tpr_wb``)
    * - 27
      - ``tpr`` from run 26's detailed route; ECO extraction in a session of its own, ECO route of the changed nets alone
-     - ``tpr``: ECO route stopped (``DRT-1231``) in its third iteration
+     - ``tpr``: ECO route of the changed nets stopped (``DRT-1231``) in its third iteration; whole-block ECO route and finishing equal to run 26
+     - +13.5 (finishing)
      - --
+     - +7.9 (finishing)
      - --
-     - --
-     - --
-     - 1,985 markers when it stopped
-     - --
+     - 1,985 markers when it stopped; 0 in the whole route
+     - 16,783 (52%) (finishing)
 
 Records
 -------

@@ -51,8 +51,9 @@ All figures rest on the SRAM macros' typical-only views and are estimates.
 
 The ECO stage and its hold pass extract their parasitics in a session of their own (`flow/extract.tcl`),
 which writes no database, so the databases that they write keep the wires as routed. The SPEF is the same
-as before, and the ECO of `tpr` made release 1.1's edits again from it (run 27). No revision has been routed
-and signed off with this flow yet.
+as before. In run 27 this flow made `tpr`'s release 1.1 database again from run 26's detailed route, with a
+final DEF equal to run 26's apart from its header, so sign-off was not run again. `tpr_wb` has not been run
+with it.
 
 ## Targets and results
 
