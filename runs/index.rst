@@ -261,7 +261,7 @@ the figure was not taken.
      - +7.9 (finishing)
      - --
      - 1,985 markers when it stopped; 0 in the whole route
-     - 16,783 (52%) (finishing)
+     - as run 26 (``tpr``)
 
 Records
 -------
