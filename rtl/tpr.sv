@@ -383,6 +383,7 @@ module tpr
   tpr_axil_regs u_axil_regs (
     .axi_clk(axi_clk),
     .axil_rst_n(axil_rst_n),
+    .s_axil_aresetn(s_axil_aresetn),
     .core_rst_n(core_rst_n),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

@@ -3,6 +3,7 @@ module tpr_axil_regs
 (
   input  logic                               axi_clk,
   input  logic                               axil_rst_n,
+  input  logic                               s_axil_aresetn,
   input  logic                               core_rst_n,
 
   input  logic                               s_axil_awvalid,
@@ -92,8 +93,14 @@ module tpr_axil_regs
   assign w_held_next = w_have && !write_commit;
   assign bvalid_next = write_commit || (s_axil_bvalid && !s_axil_bready);
 
+  // The channel registers clear at every edge that samples the reset pin low, as well as on its registered
+  // copy, so that every valid and ready output is low after the first edge that samples the reset.
+  logic channel_rst_n;
+
+  assign channel_rst_n = axil_rst_n && s_axil_aresetn;
+
   always_ff @(posedge axi_clk) begin
-    if (!axil_rst_n) begin
+    if (!channel_rst_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       s_axil_bvalid <= 1'b0;
@@ -223,7 +230,7 @@ module tpr_axil_regs
   assign rvalid_next = ar_accept || (s_axil_rvalid && !s_axil_rready);
 
   always_ff @(posedge axi_clk) begin
-    if (!axil_rst_n) begin
+    if (!channel_rst_n) begin
       s_axil_rvalid <= 1'b0;
       s_axil_arready <= 1'b0;
     end else begin

@@ -89,7 +89,7 @@ min = 2000
 figure = "bench_intake_to_port_cycles"
 max = 14
 
-# outline frozen at RTL freeze: die 164.16 x 213.30 um
+# outline frozen before the pins were fixed: die 161.568 x 210.060 um
 [[goal]]
 figure = "die_area_um2"
-max = 35016
+max = 33939
