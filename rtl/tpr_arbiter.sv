@@ -47,7 +47,8 @@ module tpr_arbiter
   output logic [CLUSTERS-1:0] error_credit_overflow
 );
 
-  localparam int SUM_W = LOAD_W + 1;
+  // the weighted sums hold the largest weight times any unscaled load
+  localparam int SUM_W = WEIGHTED ? SCALED_LOAD_W + 1 : LOAD_W + 1;
   localparam int FREE_W = $clog2(QUEUE_DEPTH + 1);
 
   // a at least as old as b, for sequence numbers less than half the ring apart
@@ -339,17 +340,17 @@ module tpr_arbiter
 
     if (WEIGHTED) begin : g_scaled
       logic [LOAD_W-1:0] multiplicand;
-      logic [LOAD_W-1:0] addend;
+      logic [SCALED_LOAD_W-1:0] addend;
       logic [SUM_W-1:0] product;
       logic [SCALED_COST_W-1:0] done_product;
       logic [SCALED_COST_W-1:0] done_scaled_c6;
       logic [SCALED_COST_W-1:0] scaled_done;
-      logic [LOAD_W-1:0] scaled_load_q;
-      logic [LOAD_W+1:0] rest_scaled_difference;
-      logic [LOAD_W+1:0] pick_scaled_difference;
-      logic [LOAD_W-1:0] rest_scaled_load;
-      logic [LOAD_W-1:0] pick_scaled_load;
-      logic [LOAD_W-1:0] next_scaled_load;
+      logic [SCALED_LOAD_W-1:0] scaled_load_q;
+      logic [SCALED_LOAD_W+1:0] rest_scaled_difference;
+      logic [SCALED_LOAD_W+1:0] pick_scaled_difference;
+      logic [SCALED_LOAD_W-1:0] rest_scaled_load;
+      logic [SCALED_LOAD_W-1:0] pick_scaled_load;
+      logic [SCALED_LOAD_W-1:0] next_scaled_load;
 
       // completions are scaled by the weight in force on their way into c6
       tpr_booth_multiplier #(
@@ -371,11 +372,12 @@ module tpr_arbiter
 
       // scaled load, both outcomes of the pick formed ahead of it; a reload starts from zero
       assign scaled_done = done_valid_c6[k] ? done_scaled_c6 : '0;
-      assign rest_scaled_difference = {2'b00, scaled_load_q} - (LOAD_W+2)'(scaled_done);
-      assign pick_scaled_difference = {1'b0, sum_q[k]} - (LOAD_W+2)'(scaled_done);
-      assign rest_scaled_load = rest_scaled_difference[LOAD_W+1] | g_reload.reload_first ? '0
-                                : rest_scaled_difference[LOAD_W-1:0];
-      assign pick_scaled_load = pick_scaled_difference[LOAD_W+1] ? '0 : pick_scaled_difference[LOAD_W-1:0];
+      assign rest_scaled_difference = {2'b00, scaled_load_q} - (SCALED_LOAD_W+2)'(scaled_done);
+      assign pick_scaled_difference = {1'b0, sum_q[k]} - (SCALED_LOAD_W+2)'(scaled_done);
+      assign rest_scaled_load = rest_scaled_difference[SCALED_LOAD_W+1] | g_reload.reload_first ? '0
+                                : rest_scaled_difference[SCALED_LOAD_W-1:0];
+      assign pick_scaled_load = pick_scaled_difference[SCALED_LOAD_W+1] ? '0
+                                : pick_scaled_difference[SCALED_LOAD_W-1:0];
       assign next_scaled_load = win[k] ? pick_scaled_load : rest_scaled_load;
 
       // The multiplier forms the next sum, weight times the next batch cost plus the next scaled load, on its
@@ -389,7 +391,7 @@ module tpr_arbiter
         .A_W(LOAD_W),
         .B_W(WEIGHT_W),
         .ADDENDS(1),
-        .C_W(LOAD_W),
+        .C_W(SCALED_LOAD_W),
         .P_W(SUM_W)
       ) u_sum_multiplier (
         .multiplicand(multiplicand),
@@ -411,7 +413,7 @@ module tpr_arbiter
         end else begin
           load_q[k] <= next_load;
           sum_q[k] <= product;
-          scaled_load_q <= g_reload.reload_first ? product[LOAD_W-1:0] : next_scaled_load;
+          scaled_load_q <= g_reload.reload_first ? product[SCALED_LOAD_W-1:0] : next_scaled_load;
           if (win[k]) begin
             credit_q[k] <= pick_credit;
           end else if (!credit_overflow) begin
@@ -428,16 +430,15 @@ module tpr_arbiter
         end
       end
 
-      // a cluster holds no more uncompleted cost than a scaled load can count
+      // the scaled load counts the weight times any unscaled load
       a_scaled_range: assert property (@(posedge clk) disable iff (!rst_n)
-        load_q[k] * g_reload.weight[k] < 2 ** LOAD_W);
+        SUM_W'(load_q[k]) * SUM_W'(g_reload.weight[k]) < SUM_W'(2 ** SCALED_LOAD_W));
 
       // outside a reload the scaled load is the weight times the unscaled load
       a_scaled_load: assert property (@(posedge clk) disable iff (!rst_n)
-        !g_reload.hold & (load_q[k] * g_reload.weight[k] < 2 ** LOAD_W)
-        |-> scaled_load_q == LOAD_W'(load_q[k] * g_reload.weight[k]));
+        !g_reload.hold |-> scaled_load_q == SCALED_LOAD_W'(load_q[k]) * SCALED_LOAD_W'(g_reload.weight[k]));
       a_scaled_sum: assert property (@(posedge clk) disable iff (!rst_n)
-        !g_reload.hold & main_valid & (load_q[k] * g_reload.weight[k] < 2 ** LOAD_W)
+        !g_reload.hold & main_valid
         |-> sum_q[k] == SUM_W'(scaled_load_q) + SUM_W'(main_batch.cost) * SUM_W'(g_reload.weight[k]));
     end else begin : g_plain
       always_ff @(posedge clk) begin

@@ -28,6 +28,7 @@ package tpr_pkg;
   localparam int MAX_SPLIT_LOG2 = 6;
   localparam int WEIGHT_W = 4;
   localparam int SCALED_COST_W = COST_W + WEIGHT_W;
+  localparam int SCALED_LOAD_W = LOAD_W + WEIGHT_W;
 
   // domain types
   localparam logic [1:0] DOMAIN_TRI = 2'd0;
