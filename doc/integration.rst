@@ -161,7 +161,7 @@ Both resets are synchronous and active low. Either may be asserted alone, and th
      - First sampled high at edge m, ``in_ready`` is high after edge m+2, so a patch offered then is
        accepted at edge m+3. Every load is zero and every credit is 32.
    * - ``s_axil_aresetn`` alone, first sampled low at ``axi_clk`` edge a
-     - The ready and valid outputs of every channel are low after edge a+1, and a pending write or read is
+     - The ready and valid outputs of every channel are low after edge a, and a pending write or read is
        dropped. The core keeps running with the configuration in force.
      - First sampled high at edge b, the ready outputs are high after edge b+1, so an address offered in the
        first ``axi_clk`` cycle after the release is accepted at edge b+2.

@@ -556,13 +556,12 @@ cycle, because the core reset discards queued batches whose tokens may have left
 credit or completion in flight. Credit returns and completions received while the core is in reset are
 ignored.
 
-``s_axil_aresetn`` resets the AXI4-Lite channel logic. It is sampled on ``axi_clk``. The ready signals are
-registers, so they can still be high in the cycle between edges ``a`` and ``a+1``. A master must hold its
-valid signals low while ``s_axil_aresetn`` is low, as AXI4 requires. If it is first sampled
-low at ``axi_clk`` edge ``a``, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are low after
-edge ``a+1`` and a pending write or read is dropped. If it is first sampled high again at edge ``b``, the
-ready signals are high after edge ``b+1``, so an address offered in the first ``axi_clk`` cycle after the
-release is accepted at edge ``b+2``.
+``s_axil_aresetn`` resets the AXI4-Lite channel logic. It is sampled on ``axi_clk``. A master must hold its
+valid signals low while ``s_axil_aresetn`` is low, as AXI4 requires. If it is first sampled low at
+``axi_clk`` edge ``a``, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` are low after edge
+``a``, and a pending write or read is dropped at that edge, together with any half of a write already
+accepted. If it is first sampled high again at edge ``b``, the ready signals are high after edge ``b+1``, so
+an address offered in the first ``axi_clk`` cycle after the release is accepted at edge ``b+2``.
 
 A reset of one domain alone leaves the other running:
 
