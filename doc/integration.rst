@@ -185,9 +185,10 @@ Routing over the block
 ----------------------
 
 The block routes signals on M1 to M7. M7 runs north-south, and every third M7 track counted from the block's
-west edge (855 of its 2,565 tracks) is left free over the whole block for the chip's command and
+west edge (842 of its 2,525 tracks) is left free over the whole block for the chip's command and
 geometry-broadcast routes. The block's own database carries a routing obstruction on each of those tracks, and
-run 08's ``check_m7_tracks`` found no shape of the block on them. M8 and M9 carry the block's power straps.
+``check_m7_tracks`` found no shape of either revision on them in run 26. M8 and M9 carry the block's power
+straps.
 
 The abstract closes M1 to M6, M8 and M9 over the whole block. On M7 it closes the block's own tracks and leaves
 each top track open over the block's full height, with the layer's spacing of 0.032 um clear on both sides of a

@@ -261,7 +261,7 @@ A batch is what one pick gives to one cluster. It is either up to two unsplit pa
 in lane order, or up to ``SUB_LANES`` consecutive sub-patches of one split patch: batch ``b`` of a patch holds
 sub-patches ``b * SUB_LANES`` to ``min(n, (b+1) * SUB_LANES) - 1``. The batches of one transfer are formed
 in API order: lane 0 first, then lane 1. Two unsplit patches of one transfer share a batch, and a split patch
-never shares a batch with another patch. ``SUB_LANES`` is a parameter of ``tpr`` from 2 to 6, and it is 2 in
+never shares a batch with another patch. ``SUB_LANES`` is a parameter of ``tpr`` from 2 to 4, and it is 2 in
 this revision.
 
 The batch cost is the sum of its items' costs. Its beats are two per unsplit patch, and one per sub-patch
@@ -521,7 +521,7 @@ without waiting for a partner. ``ord_ready`` high means that reassembly can take
    * - 22
      - the batch holds the first sub-patch of its patch (1 for an unsplit batch)
    * - 21:19
-     - items in the batch, 1 to 6
+     - items in the batch, 1 to ``SUB_LANES``
    * - 18:16
      - cluster
    * - 15:0
