@@ -250,9 +250,10 @@ in units of 1/64 of the domain. An unsplit patch covers 0 to 64 in both. The cos
 ``cost >> s``, which can be zero.
 
 The threshold in force in the cycle in which a patch's first batch is formed decides its split, and the
-split level and sub-patch cost are then held for the rest of that patch. For lane 1 of a transfer that cycle
-comes after lane 0's batches. A change of ``SPLIT_THRESHOLD`` while a patch is being split does not change
-that patch.
+split level and sub-patch cost are then held for the rest of that patch. A change of ``SPLIT_THRESHOLD``
+while a patch is being split does not change that patch. Lane 1 shares lane 0's batch only when both are
+unsplit under the threshold in force in the cycle in which that batch is formed. Otherwise lane 1's split is
+decided in the cycle of its own first batch, which comes after lane 0's batches.
 
 Batches
 ~~~~~~~
@@ -260,9 +261,9 @@ Batches
 A batch is what one pick gives to one cluster. It is either up to two unsplit patches of one intake transfer,
 in lane order, or up to ``SUB_LANES`` consecutive sub-patches of one split patch: batch ``b`` of a patch holds
 sub-patches ``b * SUB_LANES`` to ``min(n, (b+1) * SUB_LANES) - 1``. The batches of one transfer are formed
-in API order: lane 0 first, then lane 1. Two unsplit patches of one transfer share a batch, and a split patch
-never shares a batch with another patch. ``SUB_LANES`` is a parameter of ``tpr`` from 2 to 4, and it is 2 in
-this revision.
+in API order: lane 0 first, then lane 1. Two unsplit patches of one transfer share a batch under the
+condition given in Splitting, and a split patch never shares a batch with another patch. ``SUB_LANES`` is a
+parameter of ``tpr`` from 2 to 4, and it is 2 in this revision.
 
 The batch cost is the sum of its items' costs. Its beats are two per unsplit patch, and one per sub-patch
 plus one constants beat for a split batch. Its queue words are two per unsplit patch, and two plus one per
@@ -301,9 +302,11 @@ One batch is picked a cycle at most, in API order. A cluster ``k`` is eligible w
 
 Among eligible clusters the pick takes the one with the least ``load[k] + cost``, and the lowest cluster number
 on a tie. In the same cycle the chosen cluster's load gains the batch cost and its credit loses the batch's
-beats, and every cluster's load loses the cost of the completion that it returned two cycles earlier. When no
-cluster is eligible the batch waits, and the intake stalls behind it. A load that a completion would take
-below zero is set to zero and sets that cluster's load-underflow bit in ``ERROR``. Loads are 22 bits.
+beats, and every cluster's load loses the cost of the completion that it returned two cycles earlier. A batch
+at the pick is picked at the first edge at which a cluster is eligible for it. Until then it waits, and the
+intake stalls behind it. A transfer whose patches are all culled takes one pick cycle without a pick. A load
+that a completion would take below zero is set to zero and sets that cluster's load-underflow bit in
+``ERROR``. Loads are 22 bits.
 
 The order-table condition is the same for every cluster. It stops all picks when the table, its staging and
 pairing registers and the tokens picked but not yet written would otherwise hold more than 2,048 tokens.
@@ -311,11 +314,12 @@ pairing registers and the tokens picked but not yet written would otherwise hold
 Constant slots
 ~~~~~~~~~~~~~~
 
-Each transferred patch takes the next of 512 slots in ring order. A slot is freed once every item that was
-queued before it, and every item of its own patch, has left its cluster port, and once no patch older than it
-remains ahead of the pick. ``in_ready`` is low while fewer than two slots are free. Beats are sent only
-against credit reserved at the pick, so an item leaves its port within a few cycles of its pick, and fewer
-than 512 slots are ever in use in operation. The ring check is a guard, and it has no effect at the ports.
+Each transferred patch takes the next of 512 slots in ring order, and a core reset restarts the ring at slot 0.
+A slot is freed once every item that was queued before it, and every item of its own patch, has left its cluster
+port, and once no patch older than it remains ahead of the pick. ``in_ready`` is low while fewer than two slots
+are free. Beats are sent only against credit reserved at the pick, so an item leaves its port within a few
+cycles of its pick, and fewer than 512 slots are ever in use in operation. The ring check is a guard, and it has
+no effect at the ports.
 
 Cluster ports
 -------------
@@ -329,7 +333,10 @@ of one batch are sent in this order:
   batch holds two patches);
 * split batch: the descriptors of its sub-patches in index order, then one constants beat.
 
-Beats of one batch may be separated by idle cycles, and batches to one cluster leave in pick order.
+Beats of one batch may be separated by idle cycles, and batches to one cluster leave in pick order. The
+first beat of a batch picked at edge ``p`` is driven from edge ``p+4`` when its port drove the last beat of
+the port's previous batch by edge ``p+1``, and otherwise no later than ten cycles after the later of edge
+``p+4`` and the edge that drove that beat.
 
 Descriptor beat
 ~~~~~~~~~~~~~~~
@@ -413,8 +420,9 @@ batches of the largest cost that are never completed.
 ``cl_done_valid[k]`` with ``cl_done_cost[16k+15:16k]`` reports that cluster ``k`` has finished a batch. The
 cost returned is the batch cost that was sent with it: the sum of the item costs in its descriptors. A
 completion received at edge ``t`` is subtracted from the load by the pick at edge ``t+2``. A credit received
-at edge ``t`` counts for eligibility at the pick at edge ``t+2``. A credit return or completion for a cluster
-in the same cycle as that cluster is picked is applied together with the pick, and neither is lost.
+at edge ``t`` is added at edge ``t+1``, together with any pick at that edge, so ``CREDIT`` shows it from edge
+``t+1`` and the pick at edge ``t+2`` is the first to count it. A credit or completion applied at the edge of a
+pick to its cluster is combined with that pick, and neither is lost.
 
 .. list-table::
    :header-rows: 1
@@ -502,10 +510,11 @@ Order tokens
 ------------
 
 One token is written for each batch at its pick, and tokens leave in pick order. A transfer happens at a rising
-edge at which ``ord_valid[0]`` and ``ord_ready`` are high, and takes lane 0 and, when ``ord_valid[1]`` is
-high, lane 1, which is the younger. ``ord_valid`` does not depend on ``ord_ready`` in the same cycle. With
-``ord_ready`` held low the table keeps up to 2,048 tokens and then stops the pick. A lone token is sent
-without waiting for a partner. ``ord_ready`` high means that reassembly can take two tokens in that cycle.
+edge at which ``ord_valid[0]`` and ``ord_ready`` are high, and takes lane 0 and, when ``ord_valid[1]`` is high,
+lane 1, which is the younger. ``ord_valid`` does not depend on ``ord_ready`` in the same cycle, and while
+``ord_ready`` is low, ``ord_valid`` and ``ord_token`` hold. With ``ord_ready`` held low the table keeps up to
+2,048 tokens and then stops the pick. A lone token is sent without waiting for a partner. ``ord_ready`` high
+means that reassembly can take two tokens in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +580,8 @@ A reset of one domain alone leaves the other running:
   reset alone does not change ``CLUSTER_ENABLE``, ``SPLIT_THRESHOLD`` or the cluster weights, so a disabled
   cluster stays disabled.
 * Configuration registers take their reset values only at an ``axi_clk`` edge at which both resets are in
-  effect, as at power-up.
+  effect, as at power-up. For this rule the core reset is in effect at ``clk`` edges ``n+2`` to ``m+1`` and
+  the AXI4-Lite reset at ``axi_clk`` edges ``a+1`` to ``b``.
 
 AXI4-Lite registers
 -------------------
@@ -587,7 +597,8 @@ the next cycle until ``BREADY``. ``AWREADY`` and ``WREADY`` stay low for a chann
 has been accepted until the response has been taken. A read returns ``RVALID`` in the cycle after its address
 is accepted, and holds it until ``RREADY``. ``ARREADY`` is low while a read response is pending. ``WSTRB``
 selects the bytes written. ``AWPROT`` and ``ARPROT`` are ignored. Every response is OKAY unless stated.
-Addresses not listed read zero and ignore writes.
+Addresses not listed read zero and ignore writes, and bits outside a register's listed fields read zero and
+ignore writes.
 
 A read returns the register as it was before the edge at which its address was accepted. A read and a write
 of one register that take effect at the same edge therefore give the old value to the read, and a read
@@ -666,11 +677,19 @@ accepted at a later edge sees the new one. Status registers are sampled at the s
 ``p`` from edge ``p+2``. A read accepted at ``axi_clk`` edge ``E`` returns the ``clk``-domain status as it
 was after the preceding ``clk`` edge.
 
+A transfer leaves C5, the stage that forms batches (the specification's Pipeline section), at the edge that
+forms its last batch, or at the first edge after it reaches C5 when all its patches are culled. ``STATUS``
+bit 1 follows the block with a lag of up to three ``clk`` cycles, and a culled patch is in the block until its
+transfer leaves C5. A culled patch counts in ``CULL_COUNT`` from the second edge after its transfer leaves
+C5, before any batch of a later transfer is picked.
+
 A configuration write is in force in the core from the ``clk`` cycle after the ``axi_clk`` edge at which it
 commits, so from the first cycle in which ``BVALID`` is high. ``CLUSTER_ENABLE`` is read at every pick. A
 cluster disabled while it holds work still sends that work and returns its completions, and its load falls
 to zero. A write of 1 to an ``ERROR`` bit clears it in the ``clk`` cycle after the ``axi_clk`` edge at which the
-write commits. An error event for that bit in that cycle or later leaves the bit set.
+write commits. An error event for that bit in that cycle or later leaves the bit set. A load underflow sets
+its bit one edge after the load update, at edge ``t+3`` for a completion received at edge ``t``. A credit
+overflow sets its bit one edge after the credit update, at edge ``t+2`` for a return received at edge ``t``.
 
 Meetings on one resource
 ------------------------
@@ -685,8 +704,8 @@ Meetings on one resource
      - the read returns the old value
    * - AW before W, W before AW, or both together
      - one write, committed when the second half is accepted
-   * - credit return or completion for a cluster in the cycle it is picked
-     - both applied in that cycle; nothing is lost
+   * - credit return or completion applied at the edge of a pick to its cluster
+     - both applied with the pick; nothing is lost
    * - ``SPLIT_THRESHOLD`` written during a split
      - the patch being split keeps its split; later patches use the new threshold
    * - ``CLUSTER_ENABLE`` cleared while the cluster holds work
@@ -708,8 +727,8 @@ Latency and rate
 Latency is counted from the edge at which a patch is transferred at the intake to the edge from which the
 last beat of that patch is driven on its cluster port (the cluster samples it one edge later). For a split
 patch it is counted to the last beat of its first batch. Without contention, with credit available and
-queues empty, it is at most 14 cycles for both lanes. The pipeline gives 13 for lane 1 of an unsplit
-batch.
+queues empty, it is at most 14 cycles for both lanes. The batches of lane 0 ahead of lane 1 count as
+contention. The pipeline gives 13 for lane 1 of an unsplit batch.
 
 With every cluster returning credit at the minimum round trip and completions at full rate, the block takes
 two unsplit patches every cycle, one batch a pick, and ``in_ready`` stays high.
