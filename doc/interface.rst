@@ -511,10 +511,10 @@ Order tokens
 
 One token is written for each batch at its pick, and tokens leave in pick order. A transfer happens at a rising
 edge at which ``ord_valid[0]`` and ``ord_ready`` are high, and takes lane 0 and, when ``ord_valid[1]`` is high,
-lane 1, which is the younger. ``ord_valid`` does not depend on ``ord_ready`` in the same cycle, and while
-``ord_ready`` is low, ``ord_valid`` and ``ord_token`` hold. With ``ord_ready`` held low the table keeps up to
-2,048 tokens and then stops the pick. A lone token is sent without waiting for a partner. ``ord_ready`` high
-means that reassembly can take two tokens in that cycle.
+lane 1, which is the younger. ``ord_valid`` does not depend on ``ord_ready`` in the same cycle. While
+``ord_valid[0]`` is high and ``ord_ready`` is low, ``ord_valid`` and ``ord_token`` hold. With ``ord_ready`` held
+low the table keeps up to 2,048 tokens and then stops the pick. A lone token is sent without waiting for a
+partner. ``ord_ready`` high means that reassembly can take two tokens in that cycle.
 
 .. list-table::
    :header-rows: 1
