@@ -300,13 +300,14 @@ One batch is picked a cycle at most, in API order. A cluster ``k`` is eligible w
 * its staging register is free, and
 * the order table has room for the batch's token.
 
+A batch at the pick is picked at the first edge at which a cluster is eligible for it. A transfer whose
+patches are all culled takes one pick cycle without a pick.
+
 Among eligible clusters the pick takes the one with the least ``load[k] + cost``, and the lowest cluster number
 on a tie. In the same cycle the chosen cluster's load gains the batch cost and its credit loses the batch's
-beats, and every cluster's load loses the cost of the completion that it returned two cycles earlier. A batch
-at the pick is picked at the first edge at which a cluster is eligible for it. Until then it waits, and the
-intake stalls behind it. A transfer whose patches are all culled takes one pick cycle without a pick. A load
-that a completion would take below zero is set to zero and sets that cluster's load-underflow bit in
-``ERROR``. Loads are 22 bits.
+beats, and every cluster's load loses the cost of the completion that it returned two cycles earlier. When no
+cluster is eligible the batch waits, and the intake stalls behind it. A load that a completion would take
+below zero is set to zero and sets that cluster's load-underflow bit in ``ERROR``. Loads are 22 bits.
 
 The order-table condition is the same for every cluster. It stops all picks when the table, its staging and
 pairing registers and the tokens picked but not yet written would otherwise hold more than 2,048 tokens.
