@@ -416,7 +416,8 @@ After reset each cluster's credit is ``INIT_CREDIT`` beats. A pick reserves the 
 which ``cl_credit[k]`` is high returns one beat. A return that would raise the credit above ``INIT_CREDIT``
 is dropped and sets that cluster's credit-overflow bit in ``ERROR``. A cluster must return a completion for
 every batch it receives, because the block does not bound a load: a 22-bit load wraps after about 427
-batches of the largest cost that are never completed.
+batches of the largest cost that are never completed. The bound is the same in ``tpr_wb`` at every weight,
+because its scaled loads hold 15 times any 22-bit load.
 
 ``cl_done_valid[k]`` with ``cl_done_cost[16k+15:16k]`` reports that cluster ``k`` has finished a batch. The
 cost returned is the batch cost that was sent with it: the sum of the item costs in its descriptors. A

@@ -226,8 +226,9 @@ The models settle these rules, which the specification states:
   table, and a margin of 4 would stop the pick with 2,046 tokens held.
 * A load is the cost of its cluster's uncompleted batches. Nothing in the block bounds it, because credit
   returns when a beat is taken, not when its batch completes. The 22-bit load holds 4,194,303, which is 427
-  batches of the largest cost (two patches of 4,900) in the base revision and 28 at weight 15 in
-  ``tpr_wb``. A cluster must not hold more uncompleted cost than that, or its load wraps.
+  batches of the largest cost (two patches of 4,900). In ``tpr_wb`` the scaled load is 26 bits, which holds
+  15 times that, so the bound is the same at every weight. A cluster must not hold more uncompleted cost than
+  that, or its load wraps.
 * ``ord_ready`` high means reassembly can take two tokens, because the table may send two in that transfer.
 
 Testbench cases

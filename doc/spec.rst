@@ -210,14 +210,14 @@ Credit sizing
 
 A cluster's credit must cover the round trip from the pick that reserves a beat to the return of that beat's
 credit. The pick is at C7, the beat leaves the port at most 7 cycles later, the cluster returns the credit
-after taking the beat, and the return is registered at the pin and in C6 before the loop adds it. With the
-cluster's own turnaround of 2 cycles the round trip is about 12 cycles. A cluster running at one beat a
-cycle therefore needs 12 beats of credit. ``INIT_CREDIT`` is 32 beats, which also lets a cluster hold two
+after taking the beat, and the return is registered at the pin before the loop adds it. With the
+cluster's own turnaround of 2 cycles the round trip is about 11 cycles. A cluster running at one beat a
+cycle therefore needs 11 beats of credit. ``INIT_CREDIT`` is 32 beats, which also lets a cluster hold two
 split batches of the largest size ahead of the one it is working on. The credit must be at least the beats
 of the largest batch (``SUB_LANES + 1``), or that batch is never eligible and the intake stalls for good.
 
 Credit returns when a beat is taken, not when its batch completes, so nothing in the block bounds a load.
-A 22-bit load holds 427 batches of the largest cost (9,800) in the base revision. A cluster must therefore
+A 22-bit load holds 427 batches of the largest cost (9,800) in both revisions. A cluster must therefore
 return a completion for every batch it receives.
 
 Clocks
@@ -529,7 +529,7 @@ unscaled load. During that hold the batch waiting at the pick and every completi
 from their unscaled costs with the new weights, and completions that arrive during the reload are applied to
 both loads before the pick resumes, so no change of weight leaves a scaled load that does not return to zero.
 The drop changes only what C6 feeds the loop, so its latency is that of the base. Loads are 22 bits in both
-revisions, which holds a full queue and credit window of the costliest batches at the largest weight.
+revisions. The scaled load is 26 bits, which holds the largest weight times any unscaled load.
 
 The revision is rebuilt from its own RTL in the base outline with every pin in place. Macros may move.
 
@@ -577,10 +577,10 @@ hold.
 A reset that restores the weights acts only while the core is in reset as well, which clears every load, so
 it needs no reload.
 
-The scaled load wraps at 22 bits like the unscaled one. It holds 28 batches of the largest cost (two patches
-of 4,900) at weight 15. A cluster that holds more uncompleted cost than 4,194,303 divided by its weight wraps
-its scaled load, and the pick then sees it as lightly loaded until it drains. An assertion in the arbiter
-fails when that happens.
+The scaled load (26 bits), the reload product and the sums (27 bits) hold 15 times any 22-bit unscaled
+load, so the scaled load cannot wrap while the unscaled load holds the cluster's uncompleted cost. Its bound
+is therefore the unscaled load's at every weight, 427 batches of the largest cost. An assertion in the
+arbiter checks that the weight times the unscaled load fits the scaled load.
 
 Structure
 ~~~~~~~~~
@@ -595,17 +595,17 @@ block that is not built leaves it unchanged. No unit is duplicated. The base rev
 
 Each cluster adds, in C6 and the loop:
 
-* a Booth multiplier (``tpr_booth_multiplier``, 22 x 4 with a 22-bit accumulate input) that forms the next
+* a Booth multiplier (``tpr_booth_multiplier``, 22 x 4 with a 26-bit accumulate input) that forms the next
   sum, the weight times the cost of the batch that C6 will hold plus the next scaled load, in one adder;
 * a Booth multiplier (16 x 4) on the completion cost between the pin register and C6;
-* registers for the scaled load (22 bits) and the scaled completion (20 bits);
+* registers for the scaled load (26 bits) and the scaled completion (20 bits);
 * both outcomes of the pick for the scaled load, and the unscaled outcome ``load + cost - done``, which the
   base takes from its sum.
 
 The scaled load enters the multiplier's carry-save tree at its last row, so the pick loop gains one full-adder
 level over the base and keeps its one adder. The multiplicand is 22 bits wide, not 16, because the same
-multiplier forms the reload product. The sum register holds the scaled load plus the scaled cost, so the
-compare and tie rule of the base are unchanged. The control adds the two-cycle hold sequence, and in
+multiplier forms the reload product. The sum register (27 bits, against 23 in the base) holds the scaled
+load plus the scaled cost, so the compare and tie rule of the base are unchanged. The control adds the two-cycle hold sequence, and in
 AXI4-Lite the 32-bit write path, the register, the refusal and a registered ``BRESP``.
 
 Added logic
