@@ -2,7 +2,7 @@ package tpr_tb_pkg;
 
   localparam int CLUSTERS = 8;
   localparam int SUB_LANES_MIN = 2;
-  localparam int SUB_LANES_MAX = 6;
+  localparam int SUB_LANES_MAX = 4;
   localparam int INIT_CREDIT = 32;
   localparam int SLOTS = 512;
   localparam int ORDER_DEPTH = 2048;
