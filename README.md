@@ -12,8 +12,8 @@ base revision `tpr` and the weighted-balancing revision `tpr_wb`, selected by `R
 
 The picture of `tpr_wb` (runs 25 and 26) is `runs/img/tpr_wb_run25_routed.png`.
 
-The specification is in `doc/` (`spec.rst`, `interface.rst`, `integration.rst`, `design_review.rst`,
-`models.rst`, `verification.rst`). Runs are recorded in `runs/`.
+The specification, the interface, the integration notes, the design review, the models and the verification
+plan are in `doc/`, and the runs are recorded in `runs/`.
 
 ## Status
 
@@ -71,7 +71,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 26) | 2.33% VDD, 2.46% VSS (sign-off, runs 25 and 26) | 26 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
-| Outline | rectangle 1.3 times taller than wide, die <= 35,016 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
+| Outline | rectangle 1.3 times taller than wide, die <= 33,939 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
 | Utilization | `tpr_wb` at 54%, base near 50% | 51.9% (`check_cells`, run 26) | 57.7%, `check_cells` fails (runs 25 and 26); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 26 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
