@@ -2682,6 +2682,94 @@ module tpr_tb;
 `endif
   endtask
 
+  function automatic string axi_outputs_text();
+    return $sformatf("awready %b wready %b bvalid %b arready %b rvalid %b", s_axil_awready, s_axil_wready,
+                     s_axil_bvalid, s_axil_arready, s_axil_rvalid);
+  endfunction
+
+  // s_axil_aresetn low for four axi_clk cycles from edge a, the first edge that samples it low. Edges are
+  // counted in clk edges, two to an axi_clk cycle, so b is a + 8. A write and a read of SPLIT_THRESHOLD wait
+  // from the release and are offered in the first axi_clk cycle after edge b, so they meet at one edge and the
+  // read returns the value from before the reset.
+  task automatic axi_reset_held(string label);
+    int a;
+    int start;
+    int tag_write;
+    int tag_read;
+    logic [15:0] threshold;
+    axi_reset_request = 1'b0;
+    start = cycle;
+    while (!slave_in_reset && cycle - start < 20) step();
+    a = axi_reset_low_edge;
+    if (!slave_in_reset || cycle != a) begin
+      fail($sformatf("bench: %s: the AXI4-Lite reset was not sampled", label));
+      return;
+    end
+
+    // outputs in every axi_clk cycle from edge a through edge b
+    for (int e = a; e <= a + 8; e += 2) begin
+      while (cycle < e) step();
+      if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0)
+        fail($sformatf("%s: %s after edge %0d, s_axil_aresetn first sampled low at edge %0d; all low expected",
+                       label, axi_outputs_text(), e, a));
+      if (e == a + 4) begin
+        axi_reset_request = 1'b1;
+        threshold = 16'h0400 + 16'(random_below(256));
+        tag_write = issue(1'b1, REG_SPLIT_THRESHOLD, 32'(threshold), 4'hF, 0, 0, 0, 1'b0, '0, '0);
+        tag_read = issue(1'b0, REG_SPLIT_THRESHOLD, '0, '0, 0, 0, 0, 1'b1, 32'(reg_threshold), 32'hFFFF_FFFF);
+      end
+    end
+    if (axi_reset_high_edge != a + 8)
+      fail($sformatf("bench: %s: reset released at edge %0d, planned %0d", label, axi_reset_high_edge, a + 8));
+
+    // readies high after edge b + 2, first accesses at edge b + 4
+    while (cycle < a + 10) step();
+    if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b111 || {s_axil_bvalid, s_axil_rvalid} !== 2'b00)
+      fail($sformatf("%s: %s after edge %0d, reset released at edge %0d; readies high and valids low expected",
+                     label, axi_outputs_text(), a + 10, a + 8));
+    wait_request(tag_write);
+    wait_request(tag_read);
+    if (request_edge[tag_write] != a + 12)
+      fail($sformatf("%s: first write after the reset committed at edge %0d, expected %0d", label,
+                     request_edge[tag_write], a + 12));
+    if (request_edge[tag_read] != a + 12)
+      fail($sformatf("%s: first read after the reset accepted at edge %0d, expected %0d", label,
+                     request_edge[tag_read], a + 12));
+    axi_expect(REG_SPLIT_THRESHOLD, 32'(threshold));
+  endtask
+
+  task automatic test_axi_reset_outputs();
+    int tag;
+    int start;
+    power_up();
+    set_returns(1, 0, 1);
+    for (int i = 0; i < 20; i++) push_pair(unsplit_lane(), unsplit_lane());
+    drain();
+
+    // a committed write waits on BREADY low
+    tag = issue(1'b1, REG_SPLIT_THRESHOLD, 32'h0321, 4'hF, 0, 0, 1000, 1'b0, '0, '0);
+    start = cycle;
+    while (s_axil_bvalid !== 1'b1 && cycle - start < 100) step();
+    if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b00110)
+      fail($sformatf("no write response waiting on BREADY before the reset (%s)", axi_outputs_text()));
+    axi_reset_held("BVALID held");
+    if (request_state[tag] != 2) fail("bench: the write waiting on BREADY was not dropped");
+    axi_expect(REG_ERROR, 32'h0);
+
+    // an accepted read waits on RREADY low
+    tag = issue(1'b0, REG_CLUSTER_ENABLE, '0, '0, 0, 0, 1000, 1'b0, '0, '0);
+    start = cycle;
+    while (s_axil_rvalid !== 1'b1 && cycle - start < 100) step();
+    if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b11001)
+      fail($sformatf("no read response waiting on RREADY before the reset (%s)", axi_outputs_text()));
+    axi_reset_held("RVALID held");
+    if (request_state[tag] != 2) fail("bench: the read waiting on RREADY was not dropped");
+
+    for (int i = 0; i < 20; i++) push_pair(unsplit_lane(), unsplit_lane());
+    drain();
+    check_registers();
+  endtask
+
   task automatic test_axi();
     logic [31:0] value;
     int tag_read;
@@ -3096,6 +3184,7 @@ module tpr_tb;
       "order": test_order();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
+      "axi_reset_outputs": test_axi_reset_outputs();
       "axi": test_axi();
       "guard": test_guard();
       "random": test_random();
