@@ -3189,6 +3189,9 @@ module tpr_tb;
       "guard": test_guard();
       "random": test_random();
       "reuse": test_reuse();
+`ifdef TPR_WB
+      "weight_wrap": test_weight_wrap();
+`endif
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

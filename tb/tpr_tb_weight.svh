@@ -543,3 +543,76 @@
     axi_expect(REG_ERROR, 32'h0);
     $display("weight: %0d WEIGHT writes in force, %0d refused", weight_commits, weight_refusals);
   endtask
+
+  // scaled load above 22 bits
+
+  // a fractional-even quad with every factor 64.0, cost 4,900
+  function automatic lane_t largest_factor_lane();
+    return make_lane(2'd1, 2'd3, {6{16'h5400}});
+  endfunction
+
+  // Completions are held while one cluster takes 11 pairs of cost 9,800 and another 29, which the unscaled
+  // loads hold with room to spare. Weight 15 on the second cluster then scales its load to 4,263,000, above
+  // 2^22 - 1, and every small batch after the reload must still go to the first cluster.
+  task automatic test_weight_wrap();
+    int light;
+    int heavy;
+    int light_load;
+    int heavy_load;
+    int first;
+    int accepted;
+    logic [31:0] weights;
+    light = 2;
+    heavy = 5;
+    light_load = 107800;
+    heavy_load = 284200;
+    power_up();
+    set_returns(1, 0, 1);
+    axi_expect(REG_WEIGHT, WEIGHT_RESET);
+    write_threshold(16'hFFFF);
+    hold_done(8'(1 << light) | 8'(1 << heavy));
+
+    // unscaled loads on two clusters
+    axi_write(REG_CLUSTER_ENABLE, 32'(1 << light));
+    for (int i = 0; i < 11; i++) push_pair(largest_factor_lane(), largest_factor_lane());
+    wait_delivered(1000);
+    step(8);
+    axi_expect(REG_LOAD + 12'(4 * light), 32'(light_load));
+    axi_write(REG_CLUSTER_ENABLE, 32'(1 << heavy));
+    for (int i = 0; i < 29; i++) push_pair(largest_factor_lane(), largest_factor_lane());
+    wait_delivered(1000);
+    step(8);
+    axi_expect(REG_LOAD + 12'(4 * heavy), 32'(heavy_load));
+    axi_expect(REG_LOAD + 12'(4 * light), 32'(light_load));
+
+    // weight 15 on the heavy cluster
+    weights = WEIGHT_RESET;
+    weights[4*heavy +: 4] = 4'd15;
+    accepted = weight_commits;
+    write_weights(weights);
+    if (weight_commits != accepted + 1) fail($sformatf("bench: WEIGHT write of %h was not taken", weights));
+    axi_expect(REG_WEIGHT, weights);
+    step(8);
+
+    // small batches after the reload
+    axi_write(REG_CLUSTER_ENABLE, 32'((1 << light) | (1 << heavy)));
+    first = batches.size();
+    require_exact_picks = 1'b1;
+    for (int i = 0; i < 4; i++) push_single(lane_of_cost(40 + 20 * i), 10);
+    wait_delivered(400);
+    require_exact_picks = 1'b0;
+    if (batches.size() != first + 4) fail($sformatf("bench: %0d small batches formed, 4 planned", batches.size() - first));
+    for (int b = first; b < batches.size(); b++) begin
+      if (batches[b].cluster != light)
+        fail($sformatf("batch %0d (cost %0d) went to cluster %0d, cluster %0d at load %0d and weight 1 is below cluster %0d at load %0d and weight 15",
+                       b, batches[b].cost, batches[b].cluster, light, light_load, heavy, heavy_load));
+    end
+
+    release_done(8'hFF);
+    hold_done(8'h00);
+    drain();
+    check_registers();
+    axi_expect(REG_ERROR, 32'h0);
+    weight_probe("after a scaled load above 22 bits");
+    write_weights(WEIGHT_RESET);
+  endtask
