@@ -42,7 +42,6 @@
       "+test=order",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=axi_reset_outputs",
       "+test=axi",
       "+test=guard",
       "+test=random +seed=1",

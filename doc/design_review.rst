@@ -5,8 +5,8 @@ The plan was reviewed before design work against the requirements, by working co
 second reading of the plan later gave five more cases (SR-1 to SR-5). Every case below held for the plan as
 it then stood, and the specification was changed for each. Working the weighted-balancing revision's cases
 through the specification and its reload model gave WB-1 to WB-5. The first three hold for the specification
-as written and are settled by its rules, made precise here. The others are open, and the fix column gives what
-the testbench assumes meanwhile. The last column names the test or run that covers each case. Test names are
+as written and are settled by its rules, made precise here. WB-4 is open, and the fix column gives what the
+testbench assumes meanwhile. WB-5 held for the specification's load bound and is fixed in the RTL. The last column names the test or run that covers each case. Test names are
 runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -33,7 +33,7 @@ runs of the top-level testbench (``+test=NAME``).
      - In the weighted revision, completions scaled by the weight in force at their return leave an idle
        cluster with load for good after a weight change, and a zero weight made a cluster the cheapest.
      - Unscaled load kept beside the scaled one, reload on a weight write, zero weight masks eligibility,
-       an all-zero write gets SLVERR, 22-bit loads.
+       an all-zero write gets SLVERR, 22-bit loads and 26-bit scaled loads.
      - ``credit`` on ``tpr_wb`` (15 to 1 and 1 to 15 with work outstanding, zero weight), ``axi`` (SLVERR);
        the reload model
    * - DR-3
@@ -148,5 +148,7 @@ runs of the top-level testbench (``+test=NAME``).
      - At weight 15 the 22-bit scaled load holds 28 batches of the largest cost (9,800 x 15), where the
        interface states 427 for a cluster that lags its completions. A cluster 29 such batches behind wraps its
        scaled load and is then picked as the least loaded.
-     - Open. The interface should give the bound for ``tpr_wb``.
-     - not tested
+     - The scaled load is 26 bits and the sums 27, which hold 15 times any 22-bit load, so the bound is the
+       unscaled load's at every weight. The interface gives it for both revisions.
+     - ``credit`` on ``tpr_wb`` (29 such batches on a cluster then set to weight 15, against 11 on another at
+       weight 1); ``a_scaled_range``

@@ -60,7 +60,10 @@ value.
        at 0 and CREDIT at 32, and a transfer in the first cycle after the reset (DR-7)
    * - ``axi_reset``
      - ``s_axil_aresetn`` alone in mid-traffic with a disabled cluster that stays unpicked (SR-3), and an
-       address in the first cycle after the reset
+       address in the first cycle after the reset. Then, from a power-up of its own, a reset of four
+       ``axi_clk`` cycles with a write response waiting on ``BREADY`` low and another with a read response
+       waiting on ``RREADY`` low. Every valid and ready output must be low from the first edge that samples
+       the reset, and a write and a read offered in the first cycle after the release must complete
    * - ``axi``
      - AW before W, W before AW and both together, a read and a write of one register at one edge, WSTRB,
        unmapped addresses, reset values, outputs only on the chip's AXI4-Lite edges (DR-6, SR-1)
@@ -106,7 +109,8 @@ pick. Every LOAD register and ``ERROR`` must read zero before and after the prob
      - weights 3, 4, 1, 2, 4, 1, 2, 3, so every exact pick is checked under the weighted rule
    * - ``credit``
      - then the weight-change cases of the test plan below, from a power-up of their own, with 24 pairs of
-       the costliest patches at weight 15 held on one cluster (a scaled load of 3,528,000)
+       the costliest patches at weight 15 held on one cluster (a scaled load of 3,528,000), and the scaled
+       load above 22 bits
    * - ``split``, ``cull``, ``order``, ``guard``, ``reuse``
      - as in the base revision, at reset weights
    * - ``core_reset``
@@ -177,6 +181,12 @@ names in capitals are the reload model's known-bad variants whose counterexample
      - a cluster at weight 0 stays unpicked across the reset, the first address after it reads the weights as
        before, and both resets together restore them
      - ``axi_reset``
+   * - scaled load above 22 bits (WB-5)
+     - every weight 1 and nothing split. Cluster 2 alone takes 11 pairs of cost 9,800 and then cluster 5 alone
+       29, with their completions held, so ``LOAD`` reads 107,800 and 284,200. Cluster 5's weight is then
+       written to 15, a scaled load of 4,263,000, and four single patches of cost 40 to 100 with both
+       clusters enabled must each go to cluster 2 as exact picks
+     - ``credit``
    * - sustained workload at unequal weights
      - two unsplit patches a cycle at the rate of the base revision, shares of the cost by 1/weight
      - ``workload``

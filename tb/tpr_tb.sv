@@ -2420,6 +2420,7 @@ module tpr_tb;
     check_registers();
 `ifdef TPR_WB
     weight_changes();
+    weight_wrap();
 `endif
   endtask
 
@@ -2680,6 +2681,7 @@ module tpr_tb;
 `ifdef TPR_WB
     weight_axi_reset();
 `endif
+    axi_reset_outputs();
   endtask
 
   function automatic string axi_outputs_text();
@@ -2738,7 +2740,7 @@ module tpr_tb;
     axi_expect(REG_SPLIT_THRESHOLD, 32'(threshold));
   endtask
 
-  task automatic test_axi_reset_outputs();
+  task automatic axi_reset_outputs();
     int tag;
     int start;
     power_up();
@@ -3184,14 +3186,10 @@ module tpr_tb;
       "order": test_order();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
-      "axi_reset_outputs": test_axi_reset_outputs();
       "axi": test_axi();
       "guard": test_guard();
       "random": test_random();
       "reuse": test_reuse();
-`ifdef TPR_WB
-      "weight_wrap": test_weight_wrap();
-`endif
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -554,7 +554,7 @@
   // Completions are held while one cluster takes 11 pairs of cost 9,800 and another 29, which the unscaled
   // loads hold with room to spare. Weight 15 on the second cluster then scales its load to 4,263,000, above
   // 2^22 - 1, and every small batch after the reload must still go to the first cluster.
-  task automatic test_weight_wrap();
+  task automatic weight_wrap();
     int light;
     int heavy;
     int light_load;
