@@ -1136,7 +1136,6 @@ module tpr_tb;
     bit ar_handshake;
     bit r_handshake;
     bit expect_zero;
-    bit skip;
     logic [31:0] committed;
 
     // reset as sampled at this edge
@@ -1235,14 +1234,12 @@ module tpr_tb;
 
     // slave outputs in this axi cycle
     expect_zero = 1'b0;
-    skip = 1'b0;
     if (slave_in_reset) begin
-      if (now >= axi_reset_low_edge + 2) expect_zero = 1'b1;
-      else skip = 1'b1;
+      expect_zero = 1'b1;
     end else if (now == axi_reset_high_edge) begin
       expect_zero = 1'b1;
     end
-    if (axi_judge && !skip) begin
+    if (axi_judge) begin
       if (expect_zero) begin
         if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} != 5'b0)
           fail($sformatf("AXI4-Lite in reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d, all low expected",
