@@ -194,9 +194,8 @@ names in capitals are the reload model's known-bad variants whose counterexample
 Results
 ~~~~~~~
 
-Both revisions were run from a clean export of testbench commit aa7f0e9 on RTL commit 565ece9, with
-``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage -j 4``. The lock check was run
-separately in the project's own checkout and passed for both.
+Both revisions were run by ``.ci/run`` in a fresh clone of commit 61de67f, whose ``make ci`` runs
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage -j 4`` for each revision.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +204,12 @@ separately in the project's own checkout and passed for both.
    * - Check
      - ``tpr``
      - ``tpr_wb``
+   * - lock
+     - pass
+     - pass
    * - bench, 12 runs
-     - all pass, 6.2 s of simulation
-     - all pass, 5.8 s of simulation
+     - all pass
+     - all pass
    * - ``bench_unsplit_patches_per_kcycle`` (at least 2,000)
      - 2,000
      - 2,000, and 2,000 at unequal weights
@@ -216,10 +218,10 @@ separately in the project's own checkout and passed for both.
      - 13
    * - line coverage
      - 100% (740 of 740)
-     - 100% (773 of 773)
+     - 100% (771 of 771)
    * - branch coverage
      - 99.7% (328 of 329)
-     - 99.7% (359 of 360)
+     - 99.7% (353 of 354)
    * - mutants, all modules
      - 29 of 30 (1 proved equivalent)
      - 29 of 30 (1 proved equivalent)
@@ -227,14 +229,15 @@ separately in the project's own checkout and passed for both.
      - 19 of 20
      - 19 of 20
    * - wall time of the command
-     - 10 min 46 s
-     - 13 min 7 s
+     - 9 min 1 s
+     - 11 min 15 s
 
 The surviving mutants are the two listed below under what is not covered. An earlier run of ``tpr_wb``
 left a third, cost bit 13 stuck at 0 in the load adder, which only a batch of cost 8,192 or more reaches. The
 pairs of the costliest patches in ``split`` and ``credit`` now catch it. The branch left open in both revisions
 is the cluster port's word count for a split batch of more than four sub-patches, which ``SUB_LANES`` 2 never
-forms. The wall times were taken on a shared machine with a load average near 5.
+forms. The wall times were taken at low priority beside the flow's detailed router, with the two commands
+side by side.
 
 Reload model
 ~~~~~~~~~~~~
