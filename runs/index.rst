@@ -262,6 +262,15 @@ the figure was not taken.
      - --
      - 1,985 markers when it stopped; 0 in the whole route
      - as run 26 (``tpr``)
+   * - 28
+     - RTL fixes at the ports (AXI4-Lite reset, ``tpr_wb``'s scaled load), both revisions from synthesis
+     - ``tpr``: views; ``tpr_wb``: ECO route (in progress)
+     - +21.3 (``tpr``, finishing)
+     - 0
+     - +9.6 (``tpr``, finishing)
+     - 0 (global route, both)
+     - 0 (``tpr``)
+     - ``tpr``: 51.9% (``check_cells``)
 
 Records
 -------
@@ -294,3 +303,4 @@ Records
    25_wb_flow
    26_rebuild
    27_eco_extraction
+   28_reset_and_scaled_load

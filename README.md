@@ -17,43 +17,19 @@ plan are in `doc/`, and the runs are recorded in `runs/`.
 
 ## Status
 
-Both revisions are **signed off**, and this is **release 1.1**, whose design files and scripts are those of
-commit 4aae237 and whose figures are those of run 26. Run 26 rebuilt both revisions from synthesis on a new
-host to GDS and views, and gave SIGNOFF PASS in the whole sign-off of each (`tpr` 28 groups passed, `tpr_wb`
-29 with `frozen` among them: the base's ports, pins and outline). Every own check passes except `tpr_wb`'s
-utilization (57.7% against 54%, open below). `signoff run --release` then passed on each revision (run 26).
-Each stage of run 26 ran with the scripts that its stamp names. The stages changed after 183a7aa only in the
-ECO route's comment, the GDS and the views, so its databases are those that one `make signoff` of 4aae237
-makes, but that run, from a clean clone of one commit, was not made.
+Two fixes at the ports are in the RTL and not yet signed off. The AXI4-Lite slave drives every valid and
+ready output low from the first `axi_clk` edge that samples `s_axil_aresetn` low (both revisions, commit
+47f090c), and the scaled loads of `tpr_wb` hold 15 times any 22-bit load, so a cluster that lags its
+completions at a high weight can no longer wrap its scaled load and win picks (commit 3cb539f). Run 28
+rebuilds both revisions from synthesis with them. `tpr` is built to its views in a clean clone of 47f090c
+(setup +21.3 ps at SS and hold +9.6 ps at FF at finishing, every own check passing), and its sign-off waits
+for the router. `tpr_wb` is built in a clean clone of 3cb539f and is in its ECO route. The targets table
+below still gives the figures of run 26, whose RTL is that before the fixes.
 
-Release 1.0 (commit b41200a) was made by run 23, one `make -j 2 signoff` in a clean clone of that commit,
-with the same verdicts. Release 1.1 differs from it in seven ways. The clock-tree stage removes the buffers that the port clock gates' taps leave with nothing to drive
-(48 in `tpr` and 54 in `tpr_wb` in release 1.0). The ECO's hold pass runs at FF alone, because with SS
-loaded beside it `axi_clk` took the slow latency up to its gate. The ECO times the nets that it changes on
-their global routes, reads its timing again after each hold repair, whose own report can be stale, and gives
-each hold miss left a delay cell at the endpoint's pin. The finishing stage stops on any pin over its slew or
-capacitance limit. `make views` writes a late and an early timing model for each corner, timed before
-`write_timing_model` and set to the measured arrivals at the constraints' load, and `check_model` compares
-them with flat timing. The GDS no longer carries the floorplan's placement blockages, and `check_gds` reads
-the views' GDS against the abstract.
-
-The base revision `tpr` has setup +13.5 ps at SS and hold +7.9 ps at FF, no pin over its slew or capacitance
-limit (worst slew 248.8 ps), clock slew 48.1 ps at TT, the port registers within 41.8 ps of the mean arrival
-at SS, IR drop 2.26% on `VDD` and 2.72% on `VSS`, and 51.9% utilization. The weighted-balancing revision
-`tpr_wb` has setup +9.0 ps, hold +9.4 ps, worst slew 246.2 ps, clock slew 47.4 ps, port registers within
-47.3 ps, IR drop 2.33% and 2.46%, and 57.7% utilization, which `check_cells` fails. Its run 26 database and
-every figure of it are those of run 25, made from the same inputs. The views of both pass `check_abstract`,
-`check_views`, `check_model` (0.0 ps from flat timing at every port and corner) and `check_gds`.
+Releases 1.0 (commit b41200a, run 23) and 1.1 (commit 4aae237, run 26) were signed off with SIGNOFF PASS and
+the release bars on both revisions, and hold the RTL before these fixes.
 
 All figures rest on the SRAM macros' typical-only views and are estimates.
-
-### After release 1.1
-
-The ECO stage and its hold pass extract their parasitics in a session of their own (`flow/extract.tcl`),
-which writes no database, so the databases that they write keep the wires as routed. The SPEF is the same
-as before. In run 27 this flow made `tpr`'s release 1.1 database again from run 26's detailed route, with a
-final DEF equal to run 26's apart from its header, so sign-off was not run again. `tpr_wb` has not been run
-with it.
 
 ## Targets and results
 
@@ -100,6 +76,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
 | 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, 91a56af |
 | 27 | `tpr`'s ECO from run 26's detailed route: 29dd174 (ECO route of the changed nets alone, failed), 73f00fd | 9347a54 |
+| 28 | `tpr` at 47f090c, `tpr_wb` at 3cb539f, each from a clean clone (in progress) | -- |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
