@@ -264,13 +264,13 @@ the figure was not taken.
      - as run 26 (``tpr``)
    * - 28
      - RTL fixes at the ports (AXI4-Lite reset, ``tpr_wb``'s scaled load), both revisions from synthesis
-     - ``tpr``: views; ``tpr_wb``: ECO route (in progress)
-     - +21.3 (``tpr``, finishing)
+     - sign-off: ``tpr`` SIGNOFF PASS; ``tpr_wb`` fails ``clocks`` (port registers 67.3 ps, clock slew 60.5 ps)
+     - ``tpr`` +21.3, ``tpr_wb`` +7.3 (finishing)
      - 0
-     - +9.6 (``tpr``, finishing)
+     - ``tpr`` +9.6, ``tpr_wb`` +9.4 (finishing)
      - 0 (global route, both)
-     - 0 (``tpr``)
-     - ``tpr``: 51.9% (``check_cells``)
+     - 0 (both)
+     - ``tpr`` 51.9%, ``tpr_wb`` 59.0% (``check_cells``)
 
 Records
 -------

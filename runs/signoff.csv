@@ -4,33 +4,33 @@ tpr,bench_intake_to_port_cycles,13
 tpr,bench_unsplit_patches_per_kcycle,2000
 tpr,bench_workload_window_end_ns,5187
 tpr,bench_workload_window_start_ns,483
-tpr,cell_area_um2,9659.48
+tpr,cell_area_um2,9679.52
 tpr,core_area_um2,32352.2
 tpr,die_area_um2,33939
 tpr,excepted_endpoints,0
 tpr,exceptions,2
-tpr,hold_slack_ns,0.007884
+tpr,hold_slack_ns,0.009602
 tpr,period_ns,1.176
-tpr,power_mw,139.562
-tpr,setup_slack_ns,0.013465
-tpr,synth_cells,56146
-tpr,timed_endpoints,47582
-tpr,wire_length_um,608312
+tpr,power_mw,139.618
+tpr,setup_slack_ns,0.021313
+tpr,synth_cells,56113
+tpr,timed_endpoints,47612
+tpr,wire_length_um,604894
 tpr_wb,bench_cycles,9514
 tpr_wb,bench_intake_to_port_cycles,13
 tpr_wb,bench_unsplit_patches_per_kcycle,2000
 tpr_wb,bench_weighted_unsplit_patches_per_kcycle,2000
 tpr_wb,bench_workload_window_end_ns,5187
 tpr_wb,bench_workload_window_start_ns,483
-tpr_wb,cell_area_um2,11559.3
+tpr_wb,cell_area_um2,11973.1
 tpr_wb,core_area_um2,32352.2
 tpr_wb,die_area_um2,33939
 tpr_wb,excepted_endpoints,0
 tpr_wb,exceptions,2
-tpr_wb,hold_slack_ns,0.009357
+tpr_wb,hold_slack_ns,0.002279
 tpr_wb,period_ns,1.176
-tpr_wb,power_mw,141.701
-tpr_wb,setup_slack_ns,0.008975
-tpr_wb,synth_cells,72033
-tpr_wb,timed_endpoints,49228
-tpr_wb,wire_length_um,700755
+tpr_wb,power_mw,141.9
+tpr_wb,setup_slack_ns,0.00726
+tpr_wb,synth_cells,75134
+tpr_wb,timed_endpoints,49484
+tpr_wb,wire_length_um,723312

@@ -17,14 +17,28 @@ plan are in `doc/`, and the runs are recorded in `runs/`.
 
 ## Status
 
-Two fixes at the ports are in the RTL and not yet signed off. The AXI4-Lite slave drives every valid and
-ready output low from the first `axi_clk` edge that samples `s_axil_aresetn` low (both revisions, commit
-47f090c), and the scaled loads of `tpr_wb` hold 15 times any 22-bit load, so a cluster that lags its
-completions at a high weight can no longer wrap its scaled load and win picks (commit 3cb539f). Run 28
-rebuilds both revisions from synthesis with them. `tpr` is built to its views in a clean clone of 47f090c
-(setup +21.3 ps at SS and hold +9.6 ps at FF at finishing, every own check passing), and its sign-off waits
-for the router. `tpr_wb` is built in a clean clone of 3cb539f and is in its ECO route. The targets table
-below still gives the figures of run 26, whose RTL is that before the fixes.
+The base revision `tpr` is **signed off** (run 28). The weighted-balancing revision `tpr_wb` is **not signed
+off**: its run 28 database misses the port-register clock budget and the clock slew limit (listed in
+`signoff/pending` and below). Run 28 rebuilt both revisions from synthesis after two fixes at the ports. The
+AXI4-Lite slave drives every valid and ready output low from the first `axi_clk` edge that samples
+`s_axil_aresetn` low (both revisions, commit 47f090c), and the scaled loads of `tpr_wb` hold 15 times any
+22-bit load, so a cluster that lags its completions at a high weight can no longer wrap its scaled load and win
+picks (commit 3cb539f). `tpr` was built in a clean clone of 47f090c and `tpr_wb` in one of 3cb539f, both with
+the flow of 73f00fd, in which the ECO stages extract their parasitics in a session of their own. The whole
+sign-off of each and the project's own checks then ran at e9ef4cf on those databases, with the same RTL and
+flow.
+
+`tpr` gave SIGNOFF PASS (28 groups passed) and passes every own check: setup +21.3 ps at SS, hold +9.6 ps at
+FF, no pin over its slew or capacitance limit (worst slew 247.2 ps), clock slew 49.8 ps at TT, the port
+registers within 52.6 ps of the mean arrival at SS, IR drop 2.36% on `VDD` and 2.39% on `VSS`, 51.9%
+utilization, die 33,939 um2. Its views pass `check_abstract`, `check_views`, `check_model` (0.0 ps from flat
+timing at every port and corner) and `check_gds`.
+
+`tpr_wb` passes setup (+7.3 ps at SS), hold (+2.3 ps, in scan shift at FF), slew, IR drop, DRC, LVS, `frozen`
+(the base's ports, pins and outline) and the rest, and its views pass their four checks. It fails
+`clocks`: a completion-cost register of cluster 5 is 67.3 ps from the mean clock arrival at SS against 58.8,
+and two clock pins reach 60.5 ps of slew at TT against 60. `check_cells` fails on utilization (59.0% against
+54%) and `check_port_clocks` on the same register. The release bars (`signoff run --release`) were not run.
 
 Releases 1.0 (commit b41200a, run 23) and 1.1 (commit 4aae237, run 26) were signed off with SIGNOFF PASS and
 the release bars on both revisions, and hold the RTL before these fixes.
@@ -39,27 +53,27 @@ from the flow's own reports on estimated parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +13.5 ps at SS (sign-off, run 26) | +9.0 ps at SS (sign-off, runs 25 and 26) | 26 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +7.9 ps at FF in both modes (sign-off, run 26) | +9.4 ps at FF in both modes (sign-off, runs 25 and 26) | 26 |
-| Slew, capacitance | Liberty's limits | none over; worst slew 248.8 ps at SS against 320 (sign-off, run 26) | none over; worst slew 246.2 ps at SS (sign-off, runs 25 and 26) | 26 |
-| Clock slew | 60 ps at TT | 48.1 ps (sign-off, run 26) | 47.4 ps (sign-off, runs 25 and 26) | 26 |
-| Port registers about the mean arrival | within 58.8 ps | 41.8 ps at SS, 34.1 at TT, 29.3 at FF (sign-off, run 26) | 47.3 ps at SS, 40.7 at TT, 41.8 at FF (sign-off, run 26); 47.3 ps at SS (`check_port_clocks`, run 26) | 26 |
-| Static IR drop | <= 3% per rail at SS | 2.26% VDD, 2.72% VSS (sign-off, run 26) | 2.33% VDD, 2.46% VSS (sign-off, runs 25 and 26) | 26 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +21.3 ps at SS (sign-off, run 28) | +7.3 ps at SS (sign-off, run 28) | 28 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +9.6 ps at FF in both modes (sign-off, run 28) | +9.1 ps at FF in the functional mode, +2.3 ps at FF in scan shift from `s_axil_aresetn` (sign-off, run 28) | 28 |
+| Slew, capacitance | Liberty's limits | none over; worst slew 247.2 ps at SS against 320 (sign-off, run 28) | none over; worst slew 245.7 ps at SS (sign-off, run 28) | 28 |
+| Clock slew | 60 ps at TT | 49.8 ps (sign-off, run 28) | 60.5 ps on 2 pins, fails (sign-off, run 28; pending) | 28 |
+| Port registers about the mean arrival | within 58.8 ps | 52.6 ps at SS, 39.4 at TT, 32.6 at FF (sign-off, run 28) | 67.3 ps at SS, fails (sign-off and `check_port_clocks`, run 28; pending), 47.5 at TT, 37.1 at FF | 28 |
+| Static IR drop | <= 3% per rail at SS | 2.36% VDD, 2.39% VSS (sign-off, run 28) | 2.28% VDD, 2.24% VSS (sign-off, run 28) | 28 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 33,939 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 51.9% (`check_cells`, run 26) | 57.7%, `check_cells` fails (runs 25 and 26); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 26 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 51.9% (`check_cells`, run 28) | 59.0%, `check_cells` fails (run 28; 57.7% in run 26); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 28 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
-| Scan | 16 chains within 5%, shift through every chain | 16 chains of 645 to 646 flops shift through (`check_scan_shift`, final netlist of run 26) | 16 chains shift through (`check_scan_shift`, final netlist of run 26) | 26 |
-| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 26) | none (`check_four_state`, run 26) | 26 |
-| SLVT share | <= 28% of cells | 1.9% (`check_cells`, run 26, final) | 2.8% (`check_cells`, run 26, final) | 26 |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 26) | the same (`check_m7_tracks`, run 26) | 26 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 26) | pass, frozen pins included (run 26) | 26 |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains shift through (`check_scan_shift`, final netlist of run 28) | 16 chains shift through (`check_scan_shift`, final netlist of run 28) | 28 |
+| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 28) | none (`check_four_state`, run 28) | 28 |
+| SLVT share | <= 28% of cells | 2.0% (`check_cells`, run 28, final) | 3.9% (`check_cells`, run 28, final) | 28 |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 28) | the same (`check_m7_tracks`, run 28) | 28 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 28) | pass, frozen pins included (run 28) | 28 |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23 and 26), release bars passed (runs 23 and 26) | SIGNOFF PASS (runs 19, 23, 25 and 26), release bars passed (runs 23 and 26) | 23, 26 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23, 26 and 28), release bars passed (runs 23 and 26) | SIGNOFF PASS (runs 19, 23, 25 and 26); run 28 fails `clocks` (pending) | 28 |
 
 | Run | Made by the scripts of | Record |
 |---|---|---|
@@ -76,7 +90,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 23 | b41200a, from a clean clone: release 1.0 | fad7953 |
 | 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, 91a56af |
 | 27 | `tpr`'s ECO from run 26's detailed route: 29dd174 (ECO route of the changed nets alone, failed), 73f00fd | 9347a54 |
-| 28 | `tpr` at 47f090c, `tpr_wb` at 3cb539f, each from a clean clone (in progress) | -- |
+| 28 | `tpr` at 47f090c, `tpr_wb` at 3cb539f, each from a clean clone; sign-off at e9ef4cf | d00ee06 and the commit that lands its sign-off |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -102,17 +116,21 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- `tpr_wb` at 57.7% utilization against 54% in runs 25 and 26 and release 1.1, 58.0% in release 1.0
-  (`check_cells` fails). Its added logic is 23.9% of the base's at synthesis, against the 8% on which the
+- `tpr_wb`'s clock tree in run 28: `u_arbiter.done_cost_pin[87]`, a completion-cost register of cluster 5
+  behind its own completion clock gate, is clocked 67.3 ps after the mean arrival at SS against 58.8, and two
+  clock pins (worst `u_arbiter.pick_words[75]`) reach 60.5 ps of slew at TT against 60. Runs 25 and 26 met
+  both (47.3 ps, 47.4 ps) on the placement before the wider scaled loads. Not yet worked on.
+- `tpr_wb` at 59.0% utilization against 54% in run 28, 57.7% in runs 25 and 26 and release 1.1, 58.0% in
+  release 1.0 (`check_cells` fails). Its added logic is 23.9% of the base's at synthesis, against the 8% on which the
   outline was sized, and the 54% allows 10,541 um2 of cells and taps beside the macros, against 11,825 um2 in
   run 19. Three attempts missed: two exact restructurings of the
   weighted pick, -112 um2 at synthesis (run 18); synthesis's fanout buffers removed before placement, -15 um2
   at hold repair (run 20); the logic mapped for area, 50.1% after placement, but the weighted pick loop then
   missed the period by 275 ps and the repair left it 150.7 ps short after an hour (run 21). The limit is the
   one-cycle weighted pick, whose delay-mapped logic is the difference.
-- Release 1.1 was not made by one `make signoff` of one commit from a clean clone. Run 26 ran each stage with
-  the scripts that its stamp names, across 183a7aa to 4aae237, and a stage is redone only when its inputs'
-  content changes.
+- No release was made by one `make signoff` of one commit from a clean clone since release 1.0. Run 26 ran
+  each stage with the scripts that its stamp names, across 183a7aa to 4aae237. Run 28 built each revision in a
+  clean clone of its own RTL commit and ran sign-off in a third, with the same RTL and flow.
 - The ECO's buffer for a net that its slew repair leaves over the limit is placed at the centre of the
   over-limit loads. Since run 24 the finishing stage judges every pin's slew and capacitance on the extracted
   wires at SS, TT and FF and stops on any over its limit, but the ECO itself does not place the buffer again.
