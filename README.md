@@ -8,9 +8,9 @@ table emits API-order tokens to primitive reassembly. The block is implemented f
 the level `tpr`, with 20 SRAM macros. It ships in two revisions with one outline and one set of pins: the
 base revision `tpr` and the weighted-balancing revision `tpr_wb`, selected by `REVISION`.
 
-![routed layout of run 26, standard cells in green, filler cells left out](runs/img/tpr_run26_routed.png)
+![routed layout of run 28, standard cells in green, filler cells left out](runs/img/tpr_run28_routed.png)
 
-The picture of `tpr_wb` (runs 25 and 26) is `runs/img/tpr_wb_run25_routed.png`.
+The picture of `tpr_wb` (run 28) is `runs/img/tpr_wb_run28_routed.png`.
 
 The specification, the interface, the integration notes, the design review, the models and the verification
 plan are in `doc/`, and the runs are recorded in `runs/`.
