@@ -155,8 +155,9 @@ Both resets are synchronous and active low. Either may be asserted alone, and th
      - While held
      - After release
    * - ``rst_n`` alone, first sampled low at ``clk`` edge n
-     - The core is reset after edge n+2. ``in_ready``, ``cl_valid`` and ``ord_valid`` are low, traffic in
-       flight is lost, and credit returns and completions are ignored. AXI4-Lite reads and writes complete,
+     - ``in_ready`` is low after edge n, so no transfer is taken from edge n+1 until the release. The core
+       is reset after edge n+2: ``cl_valid`` and ``ord_valid`` are low, traffic in flight (a transfer
+       taken at edge n included) is lost, and credit returns and completions are ignored. AXI4-Lite reads and writes complete,
        configuration registers keep and accept values, and ``STATUS`` bit 0 is set.
      - First sampled high at edge m, ``in_ready`` is high after edge m+2, so a patch offered then is
        accepted at edge m+3. Every load is zero and every credit is 32.

@@ -556,11 +556,13 @@ Resets
 ``rst_n`` resets the core: intake, cost lanes, splitter, arbiter, queues, cluster ports, order table, the
 counters and ``ERROR``. It is registered at its pin and distributed through a second register, so a reset
 takes effect two cycles after it is sampled. If ``rst_n`` is first sampled low at edge ``n``, every core
-register holds its reset value after edge ``n+2`` for as long as ``rst_n`` stays low. ``in_ready``,
-``cl_valid`` and ``ord_valid`` are low after edge ``n+2``. Transfers at edges ``n+1`` and ``n+2`` are lost
-with the rest of the traffic in flight. If ``rst_n`` is first sampled high again at edge ``m``, ``in_ready``
-is high in the cycle after edge ``m+2``, so a patch offered then is accepted at edge ``m+3``. After the reset
-every load is zero and every credit is ``INIT_CREDIT``.
+register holds its reset value after edge ``n+2`` for as long as ``rst_n`` stays low. ``in_ready`` is low
+after edge ``n``, so no transfer is taken from edge ``n+1`` until the release; it is cleared by the pin value,
+the pin register and the core reset in turn, which holds it low through a reset of one cycle too. A transfer
+taken at edge ``n`` is lost with the rest of the traffic in flight. ``cl_valid`` and ``ord_valid`` are low
+after edge ``n+2``. If ``rst_n`` is first sampled high again at edge ``m``, ``in_ready`` is high in the cycle
+after edge ``m+2``, so a patch offered then is accepted at edge ``m+3``. After the reset every load is zero
+and every credit is ``INIT_CREDIT``.
 
 ``rst_n`` is the front-end reset. The eight clusters and primitive reassembly must be reset in the same
 cycle, because the core reset discards queued batches whose tokens may have left already and leaves no

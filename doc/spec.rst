@@ -383,6 +383,8 @@ Resets and test
 
 Resets are synchronous, because the kit has no scan flop with an asynchronous reset. ``rst_n`` is registered
 at its pin and distributed through a second register, so a reset takes effect two cycles after it is sampled.
+``in_ready`` alone is cleared from the first edge that samples the reset, by the pin value and the pin register
+as well as the core reset, so that no transfer is taken while the reset is on its way to the core.
 ``rst_n`` is the front-end reset, and clusters and reassembly are reset in the same cycle. As a guard, a load
 saturates at zero and a credit count at its initial value, and either event sets a sticky bit in ``ERROR``.
 

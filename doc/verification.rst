@@ -57,7 +57,10 @@ value.
        ``ord_ready`` low for more than 2,048 batches (SR-4)
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with the cluster and reassembly models reset together, then every LOAD
-       at 0 and CREDIT at 32, and a transfer in the first cycle after the reset (DR-7)
+       at 0 and CREDIT at 32, and a transfer in the first cycle after the reset (DR-7). Then resets of 1, 2,
+       3, 4, 6 and 10 cycles with two unsplit patches offered in every cycle: ``in_ready`` must be low from
+       the first edge that samples ``rst_n`` low, no transfer may be taken from the next edge through edge
+       ``m+2``, and the first is at edge ``m+3``
    * - ``axi_reset``
      - ``s_axil_aresetn`` alone in mid-traffic with a disabled cluster that stays unpicked (SR-3), and an
        address in the first cycle after the reset. Then, from a power-up of its own, a reset of four

@@ -68,6 +68,12 @@ module tpr
     core_rst_n <= reset_pin_n;
   end
 
+  // in_ready is held low from the first edge that samples rst_n low, by the pin value, then by the pin
+  // register (which alone still holds a one-cycle reset at the next edge), then by the core reset
+  logic intake_ready_rst_n;
+
+  assign intake_ready_rst_n = rst_n && reset_pin_n && core_rst_n;
+
   // axi_clk
   // the registered phase opens the gate for the clk edge on which the chip's AXI4-Lite clock rises
   logic axi_phase_pin;
@@ -172,6 +178,7 @@ module tpr
   tpr_intake u_intake (
     .clk(clk),
     .rst_n(core_rst_n),
+    .ready_rst_n(intake_ready_rst_n),
     .test_enable(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),

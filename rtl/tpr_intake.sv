@@ -3,6 +3,7 @@ module tpr_intake
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic ready_rst_n,
   input  logic test_enable,
 
   input  logic [1:0] in_valid,
@@ -218,12 +219,21 @@ module tpr_intake
   assign back_distance = back_oldest_seq - tail;
   assign back_older = back_oldest_valid & (back_distance < front_distance);
 
+  // in_ready has a reset of its own, low from the first edge that samples the pin reset low, so that no
+  // transfer is taken while the core reset is on its way to the registers behind the port
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= !skid_valid_next & room;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       front_oldest_held <= '0;
-      in_ready <= 1'b0;
       front_idle <= 1'b1;
       patch_accepted <= '0;
     end else begin
@@ -232,7 +242,6 @@ module tpr_intake
       end
       tail <= back_older ? back_oldest_seq : front_oldest_held;
       front_oldest_held <= front_oldest;
-      in_ready <= !skid_valid_next & room;
       front_idle <= !(splitter_busy | lanes_busy | c1_valid);
       patch_accepted <= {accept_pair, accept & !in_valid[1]};
     end

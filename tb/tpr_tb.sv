@@ -1045,7 +1045,12 @@ module tpr_tb;
         end else if (in_ready) begin
           void'(send_queue.pop_front());
           send_active = 1'b0;
-          if (probing || (in_core_reset && (core_m < 0 || now + 1 <= core_m + 2))) begin
+          if (in_core_reset && now + 1 > core_n && (core_m < 0 || now + 1 <= core_m + 2)) begin
+            // from edge n + 1 through edge m + 2 the port must refuse every transfer
+            fail($sformatf("transfer taken at edge %0d during the core reset (first sampled low at edge %0d%s)", now + 1,
+                           core_n, core_m < 0 ? "" : $sformatf(", high at edge %0d", core_m)));
+          end else if (probing || (in_core_reset && (core_m < 0 || now + 1 <= core_m + 2))) begin
+            // taken at edge n, the edge that first samples the reset, and lost with the traffic in flight
           end else begin
             if (first_accept_after_reset < 0) first_accept_after_reset = now + 1;
             accepted_patches += head.valid[1] ? 2 : 1;
@@ -1386,8 +1391,11 @@ module tpr_tb;
       end
       if (in_ready !== 1'b1) fail($sformatf("in_ready is %b in the cycle after edge m+2 (m = %0d)", in_ready, core_m));
     end
+    if (in_core_reset && now >= core_n && (core_m < 0 || now <= core_m + 1)) begin
+      if (in_ready !== 1'b0)
+        fail($sformatf("in_ready is %b after edge %0d, the core reset first sampled low at edge %0d", in_ready, now, core_n));
+    end
     if (in_core_reset && now >= core_n + 2 && (core_m < 0 || now <= core_m + 1)) begin
-      if (in_ready !== 1'b0) fail($sformatf("in_ready is %b while the core is in reset", in_ready));
       if (cl_valid !== 8'h00) fail($sformatf("cl_valid is %b while the core is in reset", cl_valid));
       if (ord_valid !== 2'b00) fail($sformatf("ord_valid is %b while the core is in reset", ord_valid));
     end
@@ -2602,6 +2610,44 @@ module tpr_tb;
 `ifdef TPR_WB
     weight_core_reset();
 `endif
+    core_reset_intake();
+  endtask
+
+  // Two unsplit patches offered in every cycle through core resets of 1, 2, 3, 4, 6 and 10 cycles, each driven
+  // low while in_ready is high. The sender fails any transfer taken from edge n + 1 through edge m + 2, and the
+  // reset monitor fails in_ready high after edge n; the first transfer after the reset must be at edge m + 3.
+  task automatic core_reset_intake();
+    int lengths[6] = '{1, 2, 3, 4, 6, 10};
+    int start;
+    set_returns(1, 0, 1);
+    order_ready_percent = 100;
+    feed_pause = 1'b0;
+    feeding = 1'b0;
+    foreach (lengths[i]) begin
+      for (int p = 0; p < 64; p++) push_pair(unsplit_lane(), unsplit_lane());
+      step(8);
+      start = cycle;
+      while (in_ready !== 1'b1 && cycle - start < 200) step();
+      if (in_ready !== 1'b1) begin
+        fail("bench: in_ready never high ahead of a short core reset");
+        return;
+      end
+      core_reset_request = 1'b0;
+      step(lengths[i]);
+      core_reset_request = 1'b1;
+      while (in_core_reset) step();
+      step(1);
+      if (core_m - core_n != lengths[i])
+        fail($sformatf("bench: core reset of %0d cycles planned, rst_n sampled low from edge %0d to %0d", lengths[i],
+                       core_n, core_m - 1));
+      if (send_queue.size() == 0) fail("bench: the sender ran out of patches during a short core reset");
+      if (first_accept_after_reset != core_m + 3)
+        fail($sformatf("core reset of %0d cycles: first transfer after it at edge %0d, expected %0d", lengths[i],
+                       first_accept_after_reset, core_m + 3));
+      drain();
+    end
+    check_registers();
+    axi_expect(REG_ERROR, 32'h0);
   endtask
 
   task automatic test_axi_reset();
