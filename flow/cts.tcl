@@ -128,9 +128,13 @@ dict for {name pin} $port_clock_pins {
   }
 }
 
-# Groups are halved along their longer side until each holds no more than a leaf's registers.
+# Groups are halved along their longer side until each holds no more than a leaf's registers. A group
+# whose registers lie in two places is first cut at the widest gap along that side, where the gap is wider
+# than a leaf's diameter: run 28's tpr_wb halved cluster 5's 16 completion-cost registers, nine of them at
+# x 51 to 56 um and seven at 133 to 158, into eight and eight, so one of the nine hung on the east clone's
+# subtree through 77 um of wire and two buffers, and was clocked 67.3 ps after the mean at sign-off.
 proc register_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set points {}
@@ -142,8 +146,24 @@ proc register_groups {sinks size} {
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set gap_at 0
+  set gap 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set gap_at $i
+    }
+  }
+  if {$gap > [ord::microns_to_dbu $::env(CTS_CLUSTER_DIAMETER)]} {
+    set half $gap_at
+  } elseif {[llength $sinks] <= $size} {
+    return [list $sinks]
+  } else {
+    set half [expr {[llength $sorted] / 2}]
+  }
   set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
   set second [lmap point [lrange $sorted $half end] {lindex $point 0}]
   return [concat [register_groups $first $size] [register_groups $second $size]]
@@ -766,6 +786,25 @@ proc clock_slews {} {
   return $slews
 }
 
+# A net still over the limit with the strongest driver, whose loads lie further than a leaf's diameter from
+# it, gets a buffer amid its loads, which then drive only the buffer's input through the long wire. The tree
+# builder left run 28's tpr_wb with a BUFx24 of the pick clock 40 um from its 12 registers, whose 45.3 ps
+# here became 60.5 ps at TT once routed.
+proc loads_centre {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {int([mean $xs])}] [expr {int([mean $ys])}]]
+}
+
+set split_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set split 0
 for {set pass 0} {$pass < 2} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
@@ -773,17 +812,44 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set changed 0
     dict for {net slew} [clock_slews] {
       set driver [[driver_of $net] getInst]
-      if {$slew > $max_slew && [stronger_master $driver] ne "NULL"} {
+      if {$slew <= $max_slew} {
+        continue
+      }
+      if {[stronger_master $driver] ne "NULL"} {
         $driver swapMaster [stronger_master $driver]
         incr changed
+        continue
       }
+      lassign [loads_centre $net] x y
+      if {[distance $driver $x $y] <= [ord::microns_to_dbu $::env(CTS_CLUSTER_DIAMETER)]} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set split_net [add_clock_buffer $split_buffer clkbuf_split_$split $net $x $y]
+      foreach iterm $loads {
+        $iterm connect $split_net
+      }
+      puts [format "cts: clock net %s at %.1f ps with the strongest driver, %.1f um from its %d loads: clkbuf_split_%d amid them" \
+        [$net getName] $slew [ord::dbu_to_microns [distance $driver $x $y]] [llength $loads] $split]
+      incr split
+      incr changed
     }
     if {$changed == 0} {
       break
     }
+    global_connect
     estimate_parasitics -placement
   }
 }
+puts "cts: $split clock nets given a buffer amid their loads"
+set offsets [dict values [port_offsets $port_clock_pins]]
+puts [format "cts: after the slew repair, port registers from %+.1f to %+.1f ps of the mean arrival at the slow corner" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 detailed_placement
 check_placement -verbose
