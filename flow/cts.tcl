@@ -226,6 +226,66 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_wire_parasitics
 estimate_parasitics -placement
 
+# port clones drive their registers themselves
+# The tree builder gives each clone's net a subtree of its own, a root buffer and a buffer for each half of
+# its registers, which put run 29's first trees' clone registers at up to +65.5 ps (tpr, the order table's
+# token registers) and +68.1 ps (tpr_wb) of the mean arrival at SS on placement, where the taps below could
+# not bring them back with the strongest gates. A clone's group lies within a leaf's diameter and holds no
+# more than a leaf's registers, so its subtree's buffers, and the dummy loads that the tree builder adds to
+# balance it, are taken out and the registers hang on the clone's own output, as on a leaf buffer.
+proc subtree_below {net buffers_name sinks_name} {
+  upvar $buffers_name buffers $sinks_name sinks
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set out [output_net $inst]
+    if {[string match BUF* $master] && $out ne "NULL" && [$out getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+      subtree_below $out buffers sinks
+    } elseif {[string match CKINV* $master] && ($out eq "NULL" || [llength [$out getITerms]] <= 1)} {
+      lappend buffers $inst
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+
+set collapsed 0
+set collapsed_buffers 0
+dict for {clone unused} $port_clones {
+  set gated_net [output_net $clone]
+  set buffers {}
+  set sinks {}
+  subtree_below $gated_net buffers sinks
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  foreach sink $sinks {
+    $sink connect $gated_net
+  }
+  set nets {}
+  foreach buffer $buffers {
+    set net [output_net $buffer]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  incr collapsed
+  incr collapsed_buffers [llength $buffers]
+}
+global_connect
+estimate_parasitics -placement
+puts "cts: subtrees of $collapsed port clones taken out, $collapsed_buffers buffers and dummy loads removed"
+
 # macro clock pins on leaf buffers of their own
 # Each macro clock pin gets a leaf buffer of the root's size placed by the pin, so that the 25 fF pin
 # and its wire stay off the branch. The buffer hangs on the branch of the free register tree whose
