@@ -226,6 +226,40 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_wire_parasitics
 estimate_parasitics -placement
 
+# Clock gates grow through the kit's whole ICG range, whose DC cells have the same function and pins. With a
+# port clone driving its registers itself (below), ICGx4 left run 29's first such tree with twelve clone nets
+# at 47 to 67 ps at SS.
+set icg_sizes {x1 x2 x3 x4 x5 x5p33DC x6p67DC x8DC}
+
+proc stronger_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^ICG(x[0-9A-Za-z]+)_ASAP7_75t_(\w+)$} $name -> size flavour]} {
+    set index [lsearch -exact $::icg_sizes $size]
+    if {$index >= 0 && $index + 1 < [llength $::icg_sizes]} {
+      return [[ord::get_db] findMaster ICG[lindex $::icg_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour]
+    }
+    return NULL
+  }
+  if {[regexp {^BUFx([0-9]+)} $name -> size]} {
+    foreach candidate $::env(CTS_DRIVE_BUFFERS) {
+      if {[regexp {^BUFx([0-9]+)} $candidate -> candidate_size] && $candidate_size > $size} {
+        return [[ord::get_db] findMaster $candidate]
+      }
+    }
+  }
+  return NULL
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
 # port clones drive their registers themselves
 # The tree builder gives each clone's net a subtree of its own, a root buffer and a buffer for each half of
 # its registers, which put run 29's first trees' clone registers at up to +65.5 ps (tpr, the order table's
@@ -285,6 +319,27 @@ dict for {clone unused} $port_clones {
 global_connect
 estimate_parasitics -placement
 puts "cts: subtrees of $collapsed port clones taken out, $collapsed_buffers buffers and dummy loads removed"
+
+# Each clone is sized for its registers before the taps and the port balance judge its arrival, since a
+# stronger gate later, for slew, also moves its registers earlier.
+set clone_sized 0
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  dict for {clone unused} $port_clones {
+    if {[net_slew [output_net $clone]] > 0.9 * $::env(CTS_MAX_SLEW) && [stronger_master $clone] ne "NULL"} {
+      $clone swapMaster [stronger_master $clone]
+      incr changed
+      incr clone_sized
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set clone_slews [lmap clone [dict keys $port_clones] {net_slew [output_net $clone]}]
+puts [format "cts: %d clone sizes stepped up for slew, worst clone net %.1f ps at the slow corner" $clone_sized \
+  [tcl::mathfunc::max {*}$clone_slews]]
 
 # macro clock pins on leaf buffers of their own
 # Each macro clock pin gets a leaf buffer of the root's size placed by the pin, so that the 25 fF pin
@@ -545,21 +600,6 @@ estimate_parasitics -placement
 # over a tenth below CTS_MAX_SLEW. With the strongest driver, the farthest clone of the round goes back to
 # its old feed and never tries that net again. The tenth is left for the stronger gates and the
 # legalization that follow, which took such nets from 45 to 52 ps.
-proc stronger_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {[regexp {^ICGx([123])_ASAP7_75t_(\w+)$} $name -> size flavour]} {
-    return [[ord::get_db] findMaster ICGx[expr {$size + 1}]_ASAP7_75t_$flavour]
-  }
-  if {[regexp {^BUFx([0-9]+)} $name -> size]} {
-    foreach candidate $::env(CTS_DRIVE_BUFFERS) {
-      if {[regexp {^BUFx([0-9]+)} $candidate -> candidate_size] && $candidate_size > $size} {
-        return [[ord::get_db] findMaster $candidate]
-      }
-    }
-  }
-  return NULL
-}
-
 proc net_arrival {net} {
   set arrivals {}
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
@@ -568,16 +608,6 @@ proc net_arrival {net} {
     }
   }
   return [expr {[llength $arrivals] > 0 ? [mean $arrivals] : 1e9}]
-}
-
-proc net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-    if {[get_property $pin direction] eq "input"} {
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-  }
-  return $worst
 }
 
 proc sink_count {net} {
@@ -863,6 +893,21 @@ proc loads_centre {net} {
   return [list [expr {int([mean $xs])}] [expr {int([mean $ys])}]]
 }
 
+# A net that clocks port registers is left to its driver: the buffer would put them a stage after the rest.
+set port_iterms {}
+dict for {name pin} $port_clock_pins {
+  dict set port_iterms [sta::sta_to_db_pin $pin] 1
+}
+
+proc drives_port_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::port_iterms $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set split_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
 set split 0
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -881,7 +926,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         continue
       }
       lassign [loads_centre $net] x y
-      if {[distance $driver $x $y] <= [ord::microns_to_dbu $::env(CTS_CLUSTER_DIAMETER)]} {
+      if {[distance $driver $x $y] <= [ord::microns_to_dbu $::env(CTS_CLUSTER_DIAMETER)] || [drives_port_register $net]} {
         continue
       }
       set loads {}
