@@ -800,10 +800,39 @@ proc port_offsets {port_clock_pins} {
   return $offsets
 }
 
+# A late leaf whose gate and driver are already the strongest takes its clock from the net above the buffer
+# that feeds it, one buffer earlier, and that buffer goes once it drives nothing. The AXI4-Lite gate, whose
+# output carries the generated clock, is never stepped up for a late leaf: it clocks every register that the
+# offsets of its clock count from. Run 29's third tpr_wb tree left the AXI4-Lite port registers on a leaf
+# 49 um from its driver at +65.2 ps with nothing stronger to give.
+proc skip_level {inst} {
+  set pin [clock_input $inst]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set feed [$pin getNet]
+  set feeder [driver_of $feed]
+  if {$feeder eq "NULL" || ![string match BUF* [[[$feeder getInst] getMaster] getName]]} {
+    return 0
+  }
+  set above [input_net [$feeder getInst]]
+  if {$above eq "NULL" || [$above getSigType] ne "CLOCK"} {
+    return 0
+  }
+  $pin connect $above
+  if {[sink_count $feed] == 0} {
+    odb::dbInst_destroy [$feeder getInst]
+    odb::dbNet_destroy $feed
+  }
+  puts "cts: [$inst getName] takes its clock from [$above getName], one buffer earlier"
+  return 1
+}
+
 set port_tolerance $::env(CTS_PORT_TOLERANCE)
 set delayed 0
 set strengthened 0
-for {set round 0} {$round < 4} {incr round} {
+set skipped 0
+for {set round 0} {$round < 8} {incr round} {
   set offsets [port_offsets $port_clock_pins]
   set leaves {}
   dict for {name offset} $offsets {
@@ -834,13 +863,15 @@ for {set round 0} {$round < 4} {incr round} {
       if {$gate ne "" && [dict exists $gates_done $gate]} {
         continue
       }
-      if {$gate ne "" && [stronger_master $gate] ne "NULL"} {
+      if {$gate ne "" && ![dict exists $generated_gates $gate] && [stronger_master $gate] ne "NULL"} {
         $gate swapMaster [stronger_master $gate]
         dict set gates_done $gate 1
         incr strengthened
       } elseif {[stronger_master $leaf_buffer] ne "NULL"} {
         $leaf_buffer swapMaster [stronger_master $leaf_buffer]
         incr strengthened
+      } elseif {[skip_level $leaf_buffer]} {
+        incr skipped
       } else {
         continue
       }
@@ -856,7 +887,7 @@ for {set round 0} {$round < 4} {incr round} {
 set offsets [dict values [port_offsets $port_clock_pins]]
 puts [format "cts: port registers from %+.1f to %+.1f ps of the mean arrival at the slow corner" \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-puts "cts: $delayed port buffers inserted, $strengthened drivers strengthened"
+puts "cts: $delayed port buffers inserted, $strengthened drivers strengthened, $skipped leaves fed one buffer earlier"
 
 # clock slew
 # Every clock pin must see at most 60 ps at the typical corner once routed, and routed leaf nets read
