@@ -828,7 +828,14 @@ proc skip_level {inst} {
   return 1
 }
 
+# The budget is 5% of each clock's period, so a clock of twice the period (axi_clk) has twice the tolerance:
+# run 29's third tpr_wb tree spent eight rounds on AXI4-Lite leaves at +65 ps, against 117.6 ps at sign-off.
 set port_tolerance $::env(CTS_PORT_TOLERANCE)
+set periods {}
+foreach clock [all_clocks] {
+  dict set periods [get_name $clock] [get_property $clock period]
+}
+set shortest_period [tcl::mathfunc::min {*}[dict values $periods]]
 set delayed 0
 set strengthened 0
 set skipped 0
@@ -836,20 +843,22 @@ for {set round 0} {$round < 8} {incr round} {
   set offsets [port_offsets $port_clock_pins]
   set leaves {}
   dict for {name offset} $offsets {
-    set iterm [sta::sta_to_db_pin [dict get $port_clock_pins $name]]
-    dict lappend leaves [$iterm getNet] [list $iterm $offset]
+    set pin [dict get $port_clock_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [$iterm getNet] [list $iterm $offset [get_name [lindex [get_property $pin clocks] 0]]]
   }
   set changed 0
   set gates_done {}
   dict for {net members} $leaves {
     set offset [mean [lmap member $members {lindex $member 1}]]
     set iterms [lmap member $members {lindex $member 0}]
+    set tolerance [expr {$port_tolerance * [dict get $periods [lindex $members 0 2]] / $shortest_period}]
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       continue
     }
     set leaf_buffer [$driver getInst]
-    if {$offset < -$port_tolerance} {
+    if {$offset < -$tolerance} {
       set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
       set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
       set delayed_net [add_clock_buffer $sink_buffer clkbuf_port_$delayed $net [mean $xs] [mean $ys]]
@@ -858,7 +867,7 @@ for {set round 0} {$round < 8} {incr round} {
       }
       incr delayed
       incr changed
-    } elseif {$offset > $port_tolerance} {
+    } elseif {$offset > $tolerance} {
       set gate [gate_of $net]
       if {$gate ne "" && [dict exists $gates_done $gate]} {
         continue
