@@ -620,10 +620,22 @@ proc sink_count {net} {
   return $count
 }
 
+# A macro's own leaf buffer is no tap: its net is early, because it carries only the macro's pin, and run 29's
+# fourth tpr_wb tree hung two clones of the completion gates there, 26 um from the buffer, at 60.5 ps of slew.
+proc clocks_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set taps {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
-  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [input_net [$driver getInst]] ne "NULL" && [on_free_clock $net]} {
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [input_net [$driver getInst]] ne "NULL" && [on_free_clock $net] &&
+      ![clocks_macro $net]} {
     lappend taps [list $net {*}[[$driver getInst] getLocation]]
   }
 }
