@@ -1,0 +1,92 @@
+Run 29: both revisions rebuilt for the intake's reset, with port clones that drive their registers
+=================================================================================================
+
+The intake cleared ``in_ready`` only from the distributed core reset, two edges after ``rst_n`` was sampled,
+so transfers offered at edges ``n+1`` and ``n+2`` were taken and then lost with the reset. And ``tpr_wb``'s
+run 28 failed ``clocks``: a port register 67.3 ps from the mean clock arrival at SS against 58.8, and two clock
+pins at 60.5 ps of slew at TT against 60.
+
+Fix
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Commit
+     - Change
+     - Test, before and after
+   * - 157212d
+     - ``in_ready`` has a reset of its own, ``rst_n && reset_pin_n && core_rst_n``: the pin value, then the pin
+       register (which alone still holds a one-cycle reset at the next edge), then the core reset. It is low
+       after the first edge that samples ``rst_n`` low and high again after edge ``m+2`` as before. Both
+       revisions. No other port has a ready output behind a registered reset: ``cl_credit`` and
+       ``cl_done_valid`` have none, and the AXI4-Lite channels clear on their pin value already.
+     - ``core_reset`` (both revisions) ends with resets of 1, 2, 3, 4, 6 and 10 cycles under two unsplit
+       patches offered in every cycle, each driven low while ``in_ready`` is high. The sender fails a
+       transfer taken from edge ``n+1`` through edge ``m+2``, and the reset monitor fails ``in_ready`` high
+       after edge ``n`` in every test. On the RTL before the fix every one of the 12 bench runs fails (for
+       example ``in_ready is 1 after edge 418, the core reset first sampled low at edge 418`` and ``transfer
+       taken at edge 419 during the core reset``); after it 15 of 15 bench items pass on each revision.
+
+Clock tree
+----------
+
+``tpr_wb``'s late register in run 28, ``u_arbiter.done_cost_pin[87]``, is one of cluster 5's 16 completion-cost
+registers, nine of which lie at x 51 to 56 um and seven at 133 to 158 um, by the pins. The clock tree halves a
+port clock gate's registers into groups of at most a leaf's size and gives each group a clone of the gate, so
+the 16 became two groups of eight, and one of the western nine hung on the eastern clone, through 77 um of
+wire and two buffers. The over-limit clock slew was a BUFx24 of the pick clock that the tree builder had
+placed 40 um from its 12 registers, 45.3 ps at SS on placement and 60.5 ps at TT routed.
+
+The first tree of this run with those two causes mended (9865355) put ``tpr``'s port registers at up to
++65.5 ps and ``tpr_wb``'s at up to +68.1 ps of the mean arrival at SS on placement, so the rebuild was stopped
+there and the tree read again. Every clone's net had a subtree of its own from the tree builder, a root buffer
+and a buffer for each half of its registers, which left clone registers two buffers behind the free leaves;
+the taps within reach and the strongest gates could not always make that up. The flow's clock tree stage now:
+
+* cuts a clone's group first at its widest gap along its longer side, where that gap is wider than a leaf's
+  diameter (9865355);
+* takes each clone's subtree out once the tree is built, so the clone drives its registers as a leaf buffer
+  would, and sizes it for slew through the kit's whole ICG range before its tap is chosen (53afe6a,
+  037524e);
+* gives a clock net that stays over the slew target with the strongest driver, and lies further than a
+  leaf's diameter from its loads, a buffer amid its loads, unless it clocks port registers (9865355,
+  037524e);
+* feeds a late port leaf that has the strongest gate and driver one buffer earlier, and never steps up the
+  AXI4-Lite gate for one leaf, since that gate clocks every register that its clock's offsets count from
+  (ac8e25e);
+* holds each leaf to a tolerance in proportion to its clock's period, as the sign-off's 5% budget is
+  (8abaca8).
+
+* takes no macro's own leaf buffer as a tap for a clone, since its net carries only the macro's pin and is
+  early (1c4eecc).
+
+On run 28's ``tpr_wb`` placement the first cut alone moved the port registers from -28.7..+50.6 ps to
+-28.4..+35.3 ps at CTS. Each later rule was read off the tree of the one before it, on this run's placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (commit)
+     - ``tpr``, port registers at SS on placement
+     - ``tpr_wb``, port registers at SS on placement
+   * - run 28's flow (73f00fd), run 28's placements
+     - -30.0 to +44.8 ps
+     - -28.7 to +50.6 ps
+   * - 9865355
+     - -25.2 to +65.5 ps
+     - -30.1 to +68.1 ps
+   * - 53afe6a
+     - -69.5 to +32.2 ps; twelve clone nets at 47 to 67 ps of slew with ICGx4
+     - -55.2 to +68.1 ps
+   * - 037524e
+     - -35.9 to +30.5 ps; worst clock net 48.1 ps at SS
+     - AXI4-Lite registers at up to +65.2 ps of the ``axi_clk`` mean
+   * - 1c4eecc
+     - the same database as at 037524e
+     - ``clk``: -28.5 to +34.2 ps; ``axi_clk``: up to +59.2 ps (budget 117.6); worst clock net 50.0 ps at SS
+
+The base's tree is the same database byte for byte at 037524e, ac8e25e, 8abaca8 and 1c4eecc (the same
+checksum of ``cts.odb`` from ``tpr``'s detailed placement), since none of the later rules acts on it, so
+``tpr`` went on from its tree of 037524e.
