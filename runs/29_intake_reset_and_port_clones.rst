@@ -90,3 +90,45 @@ On run 28's ``tpr_wb`` placement the first cut alone moved the port registers fr
 The base's tree is the same database byte for byte at 037524e, ac8e25e, 8abaca8 and 1c4eecc (the same
 checksum of ``cts.odb`` from ``tpr``'s detailed placement), since none of the later rules acts on it, so
 ``tpr`` went on from its tree of 037524e.
+
+Layout
+------
+
+Each revision was built in a clean clone with ``make build-tpr`` or ``make build-tpr_wb``, at the Makefile's
+thread counts (4, and 12 for the routers), with one router lock shared by the clones. ``tpr`` went from its
+detailed placement (at 157212d, whose stages before the clock tree are those of every later commit of this
+run) through the trees named above to 037524e's, and on from there; ``tpr_wb`` went on from 1c4eecc's tree.
+``tpr_wb`` was held after its global route so that ``tpr``'s ECO route and sign-off came first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``tpr``
+     - ``tpr_wb``
+   * - synthesis, global placement
+     - 79 s, 509 s
+     - 105 s, 763 s
+   * - clock tree, setup and hold at SS after it
+     - -126.5 ps, -91.7 ps; 529 s
+     - -172.2 ps, -112.2 ps; 844 s
+   * - repair and hold repair, setup and hold at SS after them
+     - +13.4 ps, +33.3 ps; 167 s and 59 s
+     - +11.0 ps, +18.7 ps; 1,240 s and 154 s
+   * - global route: setup at SS and hold at FF after its repair, overflow
+     - +7.9 ps, +14.9 ps, 0; 1,512 s
+     - +10.1 ps, +14.1 ps, 0; 3,879 s
+   * - port registers about the mean arrival (``check_port_clocks``, SS and FF)
+     - on the routed wires before the ECO: 40.0 and 26.4 ps
+     - after global route, on placement parasitics: 34.5 and 21.2 ps on ``clk``, 55.3 and 37.0 ps on
+       ``axi_clk`` (117.6 allowed)
+   * - detailed route
+     - 0 markers after 5,520 s (a CI run beside it for its first 20 minutes was stopped to leave memory)
+     - --
+   * - before the ECO, setup at SS and hold at FF on extracted wires
+     - +14.5 ps, +1.3 ps
+     - --
+   * - ECO and its hold pass
+     - 134 new or resized cells and 3 removed (hold at FF to +8.2 ps); hold pass 37 more, one a delay cell at
+       ``u_intake.head[0]``; 350 s and 273 s
+     - --

@@ -271,6 +271,15 @@ the figure was not taken.
      - 0 (global route, both)
      - 0 (both)
      - ``tpr`` 51.9%, ``tpr_wb`` 59.0% (``check_cells``)
+   * - 29
+     - intake reset fix, both revisions from synthesis with port clones that drive their registers
+     - ``tpr`` ECO route; ``tpr_wb`` global route
+     - ``tpr`` +14.5 (routed, before the ECO), ``tpr_wb`` +10.1 (global route)
+     - 0
+     - ``tpr`` +8.2 (after the ECO), ``tpr_wb`` +14.1 (global route)
+     - 0 (global route, both)
+     - ``tpr`` 0 after detailed route
+     - --
 
 Records
 -------
@@ -304,3 +313,4 @@ Records
    26_rebuild
    27_eco_extraction
    28_reset_and_scaled_load
+   29_intake_reset_and_port_clones

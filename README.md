@@ -17,31 +17,22 @@ plan are in `doc/`, and the runs are recorded in `runs/`.
 
 ## Status
 
-The base revision `tpr` is **signed off** (run 28). The weighted-balancing revision `tpr_wb` is **not signed
-off**: its run 28 database misses the port-register clock budget and the clock slew limit (listed in
-`signoff/pending` and below). Run 28 rebuilt both revisions from synthesis after two fixes at the ports. The
-AXI4-Lite slave drives every valid and ready output low from the first `axi_clk` edge that samples
-`s_axil_aresetn` low (both revisions, commit 47f090c), and the scaled loads of `tpr_wb` hold 15 times any
-22-bit load, so a cluster that lags its completions at a high weight can no longer wrap its scaled load and win
-picks (commit 3cb539f). `tpr` was built in a clean clone of 47f090c and `tpr_wb` in one of 3cb539f, both with
-the flow of 73f00fd, in which the ECO stages extract their parasitics in a session of their own. The whole
-sign-off of each and the project's own checks then ran at e9ef4cf on those databases, with the same RTL and
-flow.
+Neither revision is signed off at the current RTL. The intake now drives `in_ready` low from the first `clk`
+edge that samples `rst_n` low, so no transfer is taken while the core reset is on its way (both revisions,
+commit 157212d), and both revisions are being rebuilt from synthesis in run 29. Its clock tree stage lets each
+port clock gate's clones drive their registers without a subtree of their own, cuts a clone's registers at
+gaps wider than a leaf, and holds each clock's port registers to a tolerance in proportion to its period
+(commits 9865355 to 1c4eecc). On the routed wires before the ECO, `tpr`'s port registers lie within 40.0 ps
+of the mean arrival at SS (58.8 allowed); `tpr_wb`'s lie within 34.5 ps on `clk` after global route, on
+placement parasitics.
 
-`tpr` gave SIGNOFF PASS (28 groups passed) and passes every own check: setup +21.3 ps at SS, hold +9.6 ps at
-FF, no pin over its slew or capacitance limit (worst slew 247.2 ps), clock slew 49.8 ps at TT, the port
-registers within 52.6 ps of the mean arrival at SS, IR drop 2.36% on `VDD` and 2.39% on `VSS`, 51.9%
-utilization, die 33,939 um2. Its views pass `check_abstract`, `check_views`, `check_model` (0.0 ps from flat
-timing at every port and corner) and `check_gds`.
-
-`tpr_wb` passes setup (+7.3 ps at SS), hold (+2.3 ps, in scan shift at FF), slew, IR drop, DRC, LVS, `frozen`
-(the base's ports, pins and outline) and the rest, and its views pass their four checks. It fails
-`clocks`: a completion-cost register of cluster 5 is 67.3 ps from the mean clock arrival at SS against 58.8,
-and two clock pins reach 60.5 ps of slew at TT against 60. `check_cells` fails on utilization (59.0% against
-54%) and `check_port_clocks` on the same register. The release bars (`signoff run --release`) were not run.
+Run 28's databases hold the RTL before the intake fix. There `tpr` gave SIGNOFF PASS, and `tpr_wb` failed
+`clocks` alone: a completion-cost register of cluster 5, whose clone of the completion gate served registers
+77 um apart, 67.3 ps from the mean at SS, and two pick-clock pins at 60.5 ps of slew at TT, behind a clock
+buffer placed 40 um from its registers.
 
 Releases 1.0 (commit b41200a, run 23) and 1.1 (commit 4aae237, run 26) were signed off with SIGNOFF PASS and
-the release bars on both revisions, and hold the RTL before these fixes.
+the release bars on both revisions, and hold the RTL before the fixes of runs 28 and 29.
 
 All figures rest on the SRAM macros' typical-only views and are estimates.
 
@@ -91,6 +82,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, 91a56af |
 | 27 | `tpr`'s ECO from run 26's detailed route: 29dd174 (ECO route of the changed nets alone, failed), 73f00fd | 9347a54 |
 | 28 | `tpr` at 47f090c, `tpr_wb` at 3cb539f, each from a clean clone; sign-off at e9ef4cf | d00ee06 and the commit that lands its sign-off |
+| 29 | `tpr` at 037524e (RTL of 157212d; its clock tree is the same database at 1c4eecc), `tpr_wb` at 1c4eecc, each from a clean clone | the commit that lands this table and the records after it |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -116,10 +108,9 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- `tpr_wb`'s clock tree in run 28: `u_arbiter.done_cost_pin[87]`, a completion-cost register of cluster 5
-  behind its own completion clock gate, is clocked 67.3 ps after the mean arrival at SS against 58.8, and two
-  clock pins (worst `u_arbiter.pick_words[75]`) reach 60.5 ps of slew at TT against 60. Runs 25 and 26 met
-  both (47.3 ps, 47.4 ps) on the placement before the wider scaled loads. Not yet worked on.
+- Run 29 is not finished: neither revision's layout of the current RTL has been through sign-off. `tpr_wb`
+  misses the port-register budget and the clock slew limit in run 28 (listed in `signoff/pending`); run 29's
+  clock tree, built for those two causes, is judged so far only on placement and pre-ECO parasitics.
 - `tpr_wb` at 59.0% utilization against 54% in run 28, 57.7% in runs 25 and 26 and release 1.1, 58.0% in
   release 1.0 (`check_cells` fails). Its added logic is 23.9% of the base's at synthesis, against the 8% on which the
   outline was sized, and the 54% allows 10,541 um2 of cells and taps beside the macros, against 11,825 um2 in
