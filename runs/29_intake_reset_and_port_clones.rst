@@ -132,3 +132,12 @@ run) through the trees named above to 037524e's, and on from there; ``tpr_wb`` w
      - 134 new or resized cells and 3 removed (hold at FF to +8.2 ps); hold pass 37 more, one a delay cell at
        ``u_intake.head[0]``; 350 s and 273 s
      - --
+   * - ECO route, markers by iteration
+     - 19,601, 2,034, 1,239, 75, 24, 21, 20, 20, 0; 6,115 s
+     - --
+   * - finishing: setup at SS, hold at FF
+     - +15.6 ps, +9.6 ps; no pin over its slew or capacitance limit at SS, TT or FF
+     - --
+
+The layout picture of ``tpr`` is ``img/tpr_run29_routed.png``.
+

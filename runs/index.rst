@@ -273,12 +273,12 @@ the figure was not taken.
      - ``tpr`` 51.9%, ``tpr_wb`` 59.0% (``check_cells``)
    * - 29
      - intake reset fix, both revisions from synthesis with port clones that drive their registers
-     - ``tpr`` ECO route; ``tpr_wb`` global route
-     - ``tpr`` +14.5 (routed, before the ECO), ``tpr_wb`` +10.1 (global route)
+     - ``tpr`` finishing; ``tpr_wb`` global route
+     - ``tpr`` +15.6 (finishing), ``tpr_wb`` +10.1 (global route)
      - 0
-     - ``tpr`` +8.2 (after the ECO), ``tpr_wb`` +14.1 (global route)
+     - ``tpr`` +9.6 (finishing), ``tpr_wb`` +14.1 (global route)
      - 0 (global route, both)
-     - ``tpr`` 0 after detailed route
+     - ``tpr`` 0 after the ECO route
      - --
 
 Records

@@ -22,9 +22,11 @@ edge that samples `rst_n` low, so no transfer is taken while the core reset is o
 commit 157212d), and both revisions are being rebuilt from synthesis in run 29. Its clock tree stage lets each
 port clock gate's clones drive their registers without a subtree of their own, cuts a clone's registers at
 gaps wider than a leaf, and holds each clock's port registers to a tolerance in proportion to its period
-(commits 9865355 to 1c4eecc). On the routed wires before the ECO, `tpr`'s port registers lie within 40.0 ps
-of the mean arrival at SS (58.8 allowed); `tpr_wb`'s lie within 34.5 ps on `clk` after global route, on
-placement parasitics.
+(commits 9865355 to 1c4eecc). `tpr`'s run 29 layout is routed and finished (setup +15.6 ps at SS, hold
++9.6 ps at FF, no pin over its slew or capacitance limit, in the flow's own finishing report), and its port
+registers lie within 40.0 ps of the mean arrival at SS on the routed wires before the ECO (58.8 allowed);
+its sign-off has not run yet. `tpr_wb`'s lie within 34.5 ps on `clk` after global route, on placement
+parasitics, and it is not yet routed.
 
 Run 28's databases hold the RTL before the intake fix. There `tpr` gave SIGNOFF PASS, and `tpr_wb` failed
 `clocks` alone: a completion-cost register of cluster 5, whose clone of the completion gate served registers
