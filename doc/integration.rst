@@ -7,7 +7,11 @@ pins and the same cell name ``tpr``, so either can be dropped into the same slot
 given in the interface document, and the plan behind the figures below in the specification.
 
 The figures from layout in these notes are those of release 1.1 (run 26) unless they name another run, and
-rest on the SRAM macros' typical-only views, so they are estimates. Run 10 derived the outline again,
+rest on the SRAM macros' typical-only views, so they are estimates. Run 29 rebuilt both revisions for the
+intake's reset; its ``tpr`` is signed off (setup +15.6 ps at SS, hold +6.7 ps at FF, port registers within
+40.1 ps of the mean clock arrival, IR drop 2.51%, ``check_m7_tracks`` with no shape on a top track), and its
+``tpr_wb`` is not yet routed, so the figures of release 1.1 still describe a pair that was signed off
+together, with the RTL before runs 28 and 29. Run 10 derived the outline again,
 161.568 x 210.060 um in place of run 08's 164.16 x 213.30 um, and the pins and outline given here are run 10's,
 which every later run of both revisions keeps. Both revisions were signed off in run 26, ``tpr_wb`` with the
 ``[frozen]`` check of its ports, pins and outline against the base (setup +9.0 ps at SS, hold +9.4 ps at FF,

@@ -141,3 +141,74 @@ run) through the trees named above to 037524e's, and on from there; ``tpr_wb`` w
 
 The layout picture of ``tpr`` is ``img/tpr_run29_routed.png``.
 
+``tpr``'s views passed ``check_abstract``, ``check_views``, ``check_model`` (0.0 ps from flat timing in setup
+and hold at SS, TT and FF, 1,981 ports compared at each corner and 29 without timing) and ``check_gds``.
+
+Sign-off
+--------
+
+``tpr``'s whole sign-off ran with ``--record`` in a clean clone of 9c8416e, whose RTL is that of the build and
+whose flow differs from 037524e's only in the clock tree rules that leave ``tpr``'s tree as it is, with its
+``build/tpr`` linked to the build folder. Its own checks ran there too. CI passed on cf81464 (8 passed) while
+the sign-off ran.
+
+.. code-block:: text
+
+   SIGNOFF PASS tpr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   slack/setup/func/SS: 0.015648 ns (at least 0), g_cluster[5].u_port.owed_count[0]$_SDFF_PN0_/QN to
+     u_const_store.g_pair[0].g_bank[0].u_bank.u_macro/raddr_in[0]
+   slack/hold/func/FF: 0.007994 ns (at least 0), in_const[145] to u_intake.g_lane[1].const_stage_data[17]$_DFF_P_/D
+   slack/hold/scan_shift/FF: 0.006703 ns (at least 0), s_axil_wdata[0] to u_axil_regs.w_data[0]$_DFFE_PP_/D
+   clocks/port_skew/func/SS/clk: 0.040148 ns (at most 0.0588), u_intake.g_lane[1].const_stage_data[118]$_DFF_P_/CLK
+     at 0.3665, mean 0.4067; 0 of 2142 port registers over
+   clocks/port_skew/func/SS/axi_clk: 0.0040965 ns (at most 0.1176)
+   clocks/slew/func/TT: 42.5 ps (at most 60), u_intake.g_lane[1].write_data[86]$_DFF_P_/CLK; 0 of 10333 pins over
+   electrical/slew/func/SS: 0 pins over; worst g_cluster[0].u_queue.stage_words[192]$_DFF_P_/D 0.2485 ns (at most 0.32)
+   ir/drop/VDD: 2.2692 % (at most 3), 14.3 mV at clkbuf_macro_9
+   ir/drop/VSS: 2.5097 % (at most 3), 15.8 mV at clkbuf_macro_27
+   goals/die_area_um2: 33939 (at most 33939)
+   coverage: 743 of 743 lines, 330 of 331 branches
+   check_scan_shift: pass scan_chains_shifted 16
+   check_four_state: pass unknown_control_outputs 0
+   check_cells: pass slvt_share_pct 2.6 utilization_pct 51.2
+   check_port_clocks: pass port_clock_offset_ps 40.1
+   check_m7_tracks: pass m7_top_track_shapes 0 m8_m9_signal_shapes 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tpr``, sign-off
+     - Run 28
+     - Run 29
+   * - Setup at SS
+     - +21.3 ps
+     - +15.6 ps
+   * - Hold at FF, functional and scan shift
+     - +9.6 ps
+     - +8.0 ps, +6.7 ps
+   * - Worst slew at SS
+     - 247.2 ps
+     - 248.5 ps
+   * - Clock slew at TT
+     - 49.8 ps
+     - 42.5 ps
+   * - Port registers about the mean arrival on ``clk``, SS, TT, FF
+     - 52.6, 39.4, 32.6 ps
+     - 40.1, 29.3, 26.3 ps
+   * - IR drop, VDD and VSS
+     - 2.36%, 2.39%
+     - 2.27%, 2.51%
+   * - Cell area, synthesized cells
+     - 9,679.5 um2, 56,113
+     - 9,427.0 um2, 56,147
+   * - Power, wire length
+     - 139.6 mW, 604,894 um
+     - 137.4 mW, 601,010 um
+
+Taking the clones' subtrees out removed 1,047 clock buffers and dummy loads from ``tpr``'s tree, which is most of
+the 252.5 um2 of cell area that run 29 saves against run 28. Every figure rests on the SRAM macros'
+typical-only views and is an estimate.
+
+``tpr_wb`` was held after its global route so that ``tpr``'s ECO route and sign-off ran first, and its detailed
+route began once ``tpr``'s sign-off had ended. Its routed result and sign-off are not in this record.
+

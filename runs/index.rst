@@ -273,13 +273,13 @@ the figure was not taken.
      - ``tpr`` 51.9%, ``tpr_wb`` 59.0% (``check_cells``)
    * - 29
      - intake reset fix, both revisions from synthesis with port clones that drive their registers
-     - ``tpr`` finishing; ``tpr_wb`` global route
-     - ``tpr`` +15.6 (finishing), ``tpr_wb`` +10.1 (global route)
+     - ``tpr`` sign-off: SIGNOFF PASS; ``tpr_wb`` global route
+     - ``tpr`` +15.6 (sign-off), ``tpr_wb`` +10.1 (global route)
      - 0
-     - ``tpr`` +9.6 (finishing), ``tpr_wb`` +14.1 (global route)
+     - ``tpr`` +6.7 (sign-off, scan shift), ``tpr_wb`` +14.1 (global route)
      - 0 (global route, both)
-     - ``tpr`` 0 after the ECO route
-     - --
+     - ``tpr`` 0 (sign-off)
+     - ``tpr`` 51.2% (``check_cells``)
 
 Records
 -------

@@ -17,16 +17,22 @@ plan are in `doc/`, and the runs are recorded in `runs/`.
 
 ## Status
 
-Neither revision is signed off at the current RTL. The intake now drives `in_ready` low from the first `clk`
-edge that samples `rst_n` low, so no transfer is taken while the core reset is on its way (both revisions,
-commit 157212d), and both revisions are being rebuilt from synthesis in run 29. Its clock tree stage lets each
-port clock gate's clones drive their registers without a subtree of their own, cuts a clone's registers at
-gaps wider than a leaf, and holds each clock's port registers to a tolerance in proportion to its period
-(commits 9865355 to 1c4eecc). `tpr`'s run 29 layout is routed and finished (setup +15.6 ps at SS, hold
-+9.6 ps at FF, no pin over its slew or capacitance limit, in the flow's own finishing report), and its port
-registers lie within 40.0 ps of the mean arrival at SS on the routed wires before the ECO (58.8 allowed);
-its sign-off has not run yet. `tpr_wb`'s lie within 34.5 ps on `clk` after global route, on placement
-parasitics, and it is not yet routed.
+The base revision `tpr` is **signed off** (run 29). The weighted-balancing revision `tpr_wb` is **not signed
+off** at the current RTL: its run 29 layout is past global route and not yet routed. The intake now drives
+`in_ready` low from the first `clk` edge that samples `rst_n` low, so no transfer is taken while the core
+reset is on its way (both revisions, commit 157212d), and run 29 rebuilds both revisions from synthesis. Its
+clock tree stage lets each port clock gate's clones drive their registers without a subtree of their own, cuts
+a clone's registers at gaps wider than a leaf, and holds each clock's port registers to a tolerance in
+proportion to its period (commits 9865355 to 1c4eecc).
+
+`tpr` was built in a clean clone of 037524e, whose clock tree is the same database as 1c4eecc's, and its whole
+sign-off and own checks ran in a clean clone of 9c8416e on that database. It gave SIGNOFF PASS (28 groups
+passed) and passes every own check: setup +15.6 ps at SS, hold +6.7 ps at FF (scan shift), no pin over its
+slew or capacitance limit, clock slew 42.5 ps at TT, the port registers within 40.1 ps of the mean arrival at
+SS, IR drop 2.27% on `VDD` and 2.51% on `VSS`, 51.2% utilization, die 33,939 um2. Its views pass
+`check_abstract`, `check_views`, `check_model` (0.0 ps from flat timing at every timed port and corner) and
+`check_gds`. The release bars (`signoff run --release`) were not run on it. `tpr_wb`'s port registers lie
+within 34.5 ps on `clk` after global route, on placement parasitics.
 
 Run 28's databases hold the RTL before the intake fix. There `tpr` gave SIGNOFF PASS, and `tpr_wb` failed
 `clocks` alone: a completion-cost register of cluster 5, whose clone of the completion gate served registers
@@ -46,27 +52,27 @@ from the flow's own reports on estimated parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +21.3 ps at SS (sign-off, run 28) | +7.3 ps at SS (sign-off, run 28) | 28 |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +9.6 ps at FF in both modes (sign-off, run 28) | +9.1 ps at FF in the functional mode, +2.3 ps at FF in scan shift from `s_axil_aresetn` (sign-off, run 28) | 28 |
-| Slew, capacitance | Liberty's limits | none over; worst slew 247.2 ps at SS against 320 (sign-off, run 28) | none over; worst slew 245.7 ps at SS (sign-off, run 28) | 28 |
-| Clock slew | 60 ps at TT | 49.8 ps (sign-off, run 28) | 60.5 ps on 2 pins, fails (sign-off, run 28; pending) | 28 |
-| Port registers about the mean arrival | within 58.8 ps | 52.6 ps at SS, 39.4 at TT, 32.6 at FF (sign-off, run 28) | 67.3 ps at SS, fails (sign-off and `check_port_clocks`, run 28; pending), 47.5 at TT, 37.1 at FF | 28 |
-| Static IR drop | <= 3% per rail at SS | 2.36% VDD, 2.39% VSS (sign-off, run 28) | 2.28% VDD, 2.24% VSS (sign-off, run 28) | 28 |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +15.6 ps at SS (sign-off, run 29) | +7.3 ps at SS (sign-off, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +8.0 ps at FF in the functional mode, +6.7 ps at FF in scan shift (sign-off, run 29) | +9.1 ps at FF in the functional mode, +2.3 ps at FF in scan shift from `s_axil_aresetn` (sign-off, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Slew, capacitance | Liberty's limits | none over; worst slew 248.5 ps at SS against 320 (sign-off, run 29) | none over; worst slew 245.7 ps at SS (sign-off, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Clock slew | 60 ps at TT | 42.5 ps (sign-off, run 29) | 60.5 ps on 2 pins, fails (sign-off, run 28; pending) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Port registers about the mean arrival | within 58.8 ps | 40.1 ps at SS, 29.3 at TT, 26.3 at FF (sign-off and `check_port_clocks`, run 29) | 67.3 ps at SS, fails (sign-off and `check_port_clocks`, run 28; pending), 47.5 at TT, 37.1 at FF | 29 (`tpr`), 28 (`tpr_wb`) |
+| Static IR drop | <= 3% per rail at SS | 2.27% VDD, 2.51% VSS (sign-off, run 29) | 2.28% VDD, 2.24% VSS (sign-off, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 33,939 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 51.9% (`check_cells`, run 28) | 59.0%, `check_cells` fails (run 28; 57.7% in run 26); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 28 |
+| Utilization | `tpr_wb` at 54%, base near 50% | 51.2% (`check_cells`, run 29) | 59.0%, `check_cells` fails (run 28; 57.7% in run 26); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 29 (`tpr`), 28 (`tpr_wb`) |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
-| Scan | 16 chains within 5%, shift through every chain | 16 chains shift through (`check_scan_shift`, final netlist of run 28) | 16 chains shift through (`check_scan_shift`, final netlist of run 28) | 28 |
-| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 28) | none (`check_four_state`, run 28) | 28 |
-| SLVT share | <= 28% of cells | 2.0% (`check_cells`, run 28, final) | 3.9% (`check_cells`, run 28, final) | 28 |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 28) | the same (`check_m7_tracks`, run 28) | 28 |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 28) | pass, frozen pins included (run 28) | 28 |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches | CI |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains shift through (`check_scan_shift`, final netlist of run 29) | 16 chains shift through (`check_scan_shift`, final netlist of run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 29) | none (`check_four_state`, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
+| SLVT share | <= 28% of cells | 2.6% (`check_cells`, run 29, final) | 3.9% (`check_cells`, run 28, final) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 29) | the same (`check_m7_tracks`, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 29) | pass, frozen pins included (run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Coverage | 90% of lines and branches | 100% lines (743), 99.7% branches (330 of 331; sign-off, run 29) | 100% lines, 99.7% branches | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23, 26 and 28), release bars passed (runs 23 and 26) | SIGNOFF PASS (runs 19, 23, 25 and 26); run 28 fails `clocks` (pending) | 28 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23, 26, 28 and 29), release bars passed (runs 23 and 26) | SIGNOFF PASS (runs 19, 23, 25 and 26); run 28 fails `clocks` (pending); run 29 not yet routed | 28, 29 |
 
 | Run | Made by the scripts of | Record |
 |---|---|---|
@@ -110,9 +116,10 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Run 29 is not finished: neither revision's layout of the current RTL has been through sign-off. `tpr_wb`
-  misses the port-register budget and the clock slew limit in run 28 (listed in `signoff/pending`); run 29's
-  clock tree, built for those two causes, is judged so far only on placement and pre-ECO parasitics.
+- Run 29 is not finished for `tpr_wb`: its layout of the current RTL has not been routed or through sign-off.
+  It misses the port-register budget and the clock slew limit in run 28 (listed in `signoff/pending`); run
+  29's clock tree, built for those two causes, is judged on it so far only after global route, on placement
+  parasitics.
 - `tpr_wb` at 59.0% utilization against 54% in run 28, 57.7% in runs 25 and 26 and release 1.1, 58.0% in
   release 1.0 (`check_cells` fails). Its added logic is 23.9% of the base's at synthesis, against the 8% on which the
   outline was sized, and the 54% allows 10,541 um2 of cells and taps beside the macros, against 11,825 um2 in
