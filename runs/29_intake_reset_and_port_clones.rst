@@ -205,9 +205,9 @@ the sign-off ran.
      - 139.6 mW, 604,894 um
      - 137.4 mW, 601,010 um
 
-Taking the clones' subtrees out removed 1,047 clock buffers and dummy loads from ``tpr``'s tree, which is most of
-the 252.5 um2 of cell area that run 29 saves against run 28. Every figure rests on the SRAM macros'
-typical-only views and is an estimate.
+Taking the clones' subtrees out removed 1,047 clock buffers and dummy loads from ``tpr``'s tree, and the cell
+area is 252.5 um2 below run 28's; how much of that the tree gives was not measured apart. Every figure rests
+on the SRAM macros' typical-only views and is an estimate.
 
 ``tpr_wb`` was held after its global route so that ``tpr``'s ECO route and sign-off ran first, and its detailed
 route began once ``tpr``'s sign-off had ended. Its routed result and sign-off are not in this record.
