@@ -6,17 +6,38 @@ the base revision ``tpr`` and the weighted-balancing revision ``tpr_wb``, which 
 pins and the same cell name ``tpr``, so either can be dropped into the same slot. The behaviour at the ports is
 given in the interface document, and the plan behind the figures below in the specification.
 
-The figures from layout in these notes are those of release 1.1 (run 26) unless they name another run, and
-rest on the SRAM macros' typical-only views, so they are estimates. Run 29 rebuilt both revisions for the
-intake's reset; its ``tpr`` is signed off (setup +15.6 ps at SS, hold +6.7 ps at FF, port registers within
-40.1 ps of the mean clock arrival, IR drop 2.51%, ``check_m7_tracks`` with no shape on a top track), and its
-``tpr_wb`` is not yet routed, so the figures of release 1.1 still describe a pair that was signed off
-together, with the RTL before runs 28 and 29. Run 10 derived the outline again,
+The figures from layout in these notes are those of run 29, the layout that ships, unless they name another
+run, and rest on the SRAM macros' typical-only views, so they are estimates. Run 10 derived the outline again,
 161.568 x 210.060 um in place of run 08's 164.16 x 213.30 um, and the pins and outline given here are run 10's,
-which every later run of both revisions keeps. Both revisions were signed off in run 26, ``tpr_wb`` with the
-``[frozen]`` check of its ports, pins and outline against the base (setup +9.0 ps at SS, hold +9.4 ps at FF,
-IR drop 2.46%). ``tpr_wb`` sits at 57.7% utilization, above the 54% for which the outline was sized, which
-changes nothing at its boundary.
+which every later run of both revisions keeps. Both revisions were signed off in run 29, ``tpr_wb`` with the
+``[frozen]`` check of its ports, pins and outline against the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 29, sign-off
+     - ``tpr``
+     - ``tpr_wb``
+   * - setup at SS
+     - +15.6 ps
+     - +4.6 ps
+   * - hold at FF, functional and scan shift
+     - +8.0 ps, +6.7 ps
+     - +7.2 ps, +7.1 ps
+   * - port registers about the mean arrival at SS, ``clk`` and ``axi_clk``
+     - 40.1 ps, 4.1 ps
+     - 42.6 ps, 56.7 ps
+   * - clock slew at TT
+     - 42.5 ps
+     - 50.4 ps
+   * - IR drop at SS, ``VDD`` and ``VSS``
+     - 2.27%, 2.51%
+     - 2.24%, 2.34%
+   * - utilization (``check_cells``)
+     - 51.2%
+     - 58.3%
+
+``tpr_wb`` sits above the 54% for which the outline was sized, which changes nothing at its boundary.
 
 Placement
 ---------
@@ -192,7 +213,7 @@ Routing over the block
 The block routes signals on M1 to M7. M7 runs north-south, and every third M7 track counted from the block's
 west edge (842 of its 2,525 tracks) is left free over the whole block for the chip's command and
 geometry-broadcast routes. The block's own database carries a routing obstruction on each of those tracks, and
-``check_m7_tracks`` found no shape of either revision on them in run 26. M8 and M9 carry the block's power
+``check_m7_tracks`` found no shape of either revision on them in run 29. M8 and M9 carry the block's power
 straps.
 
 The abstract closes M1 to M6, M8 and M9 over the whole block. On M7 it closes the block's own tracks and leaves
@@ -442,14 +463,14 @@ paths from each input and to each output, setup on the late model and hold on th
 the two differ by more than 5 ps (``MODEL_TOLERANCE``). ``make test_check_model`` gives it six broken copies
 (a missing pin, a truncated model, the slow model under the fast model's name, a clock-to-output table moved
 by 100 ps, a setup constraint moved by 100 ps, and the late model in place of the early one), and it rejects
-each with its reason. On run 26's views it passed, and the models agree with flat timing to 0.0 ps at every
+each with its reason. On run 29's views it passed, and the models agree with flat timing to 0.0 ps at every
 timed port at SS, TT and FF (1,981 ports of ``tpr`` and 2,000 of ``tpr_wb``). At the outputs that agreement follows from the tables
 being set to the measured arrivals at the constraints' load. What the check then shows at the outputs is that
 the chip's timer reads each table at that load plus the pin capacitance, as ``flow/model_derates.py``
 assumes, and applies the derates as intended. It does not test the tables at other loads. The tables moved by
--15.0 to -9.7 ps at SS, -9.7 to -6.9 ps at TT and -6.8 to -5.2 ps at FF on ``tpr`` (-15.5 to -9.7 ps at SS
-on ``tpr_wb``), so ``write_timing_model`` alone gives clock-to-output arcs up to 15.5 ps late at the
-constraints' load. ``make test_check_model`` was run on the views of ``tpr`` only.
+-15.0 to -9.7 ps at SS, -9.7 to -6.9 ps at TT and -6.8 to -5.2 ps at FF on ``tpr`` (-15.3 to -9.7 ps at SS
+on ``tpr_wb``) in run 29, so ``write_timing_model`` alone gives clock-to-output arcs up to 15.3 ps late at the
+constraints' load. ``make test_check_model`` was run on run 26's views of ``tpr`` only.
 
 The models of run 24 and run 25 were written before this change. Their ports had been timed after
 ``write_timing_model``, without the outputs' loads, and the tables had not been moved. They agreed with flat
@@ -474,7 +495,8 @@ out of its pin or naming no pin, a pin shape removed or given another net's name
 an outline one unit short, a shape on 31/0, an emptied standard cell, a deleted macro, a truncated file and a
 file written again with the same layout), and it rejects each with its reason. On run 26's views of ``tpr`` it
 passed in 6 s (2,011 signal pins, 2 supplies, 2,013 labels, 20 macros and 174 cell types placed), and each
-broken copy of that GDS was rejected. On those of ``tpr_wb`` it passed in 7 s. The netlist in the views folder is a byte copy of the one that
+broken copy of that GDS was rejected. On run 29's views it passed for ``tpr`` in 8 s (the same pins, labels and
+macros, 178 cell types) and for ``tpr_wb`` in 11 s (168 cell types). The netlist in the views folder is a byte copy of the one that
 ``check_scan_shift`` reads.
 
 In run 15's view sessions, each SPEF read back leaves 754 drivers without parasitics, because they drive no wire:

@@ -124,25 +124,29 @@ run) through the trees named above to 037524e's, and on from there; ``tpr_wb`` w
        ``axi_clk`` (117.6 allowed)
    * - detailed route
      - 0 markers after 5,520 s (a CI run beside it for its first 20 minutes was stopped to leave memory)
-     - --
+     - 0 markers after 6,485 s (the second start from the global route's database; the first was stopped
+       by the end of a working session)
    * - before the ECO, setup at SS and hold at FF on extracted wires
      - +14.5 ps, +1.3 ps
-     - --
+     - +6.1 ps, +5.6 ps
    * - ECO and its hold pass
      - 134 new or resized cells and 3 removed (hold at FF to +8.2 ps); hold pass 37 more, one a delay cell at
        ``u_intake.head[0]``; 350 s and 273 s
-     - --
+     - 112 new or resized cells and 7 removed (hold at FF to +10.2 ps); hold pass 20 more (hold at FF
+       -22.4 ps on the ECO's wires before it, +4.8 ps after it); 474 s and 225 s
    * - ECO route, markers by iteration
      - 19,601, 2,034, 1,239, 75, 24, 21, 20, 20, 0; 6,115 s
-     - --
+     - 21,366, 2,170, 1,223, 43, 8, 8, 0; 6,044 s
    * - finishing: setup at SS, hold at FF
      - +15.6 ps, +9.6 ps; no pin over its slew or capacitance limit at SS, TT or FF
-     - --
+     - +4.6 ps, +9.8 ps; no pin over its slew or capacitance limit at SS, TT or FF
 
-The layout picture of ``tpr`` is ``img/tpr_run29_routed.png``.
+The layout pictures are ``img/tpr_run29_routed.png`` and ``img/tpr_wb_run29_routed.png``.
 
 ``tpr``'s views passed ``check_abstract``, ``check_views``, ``check_model`` (0.0 ps from flat timing in setup
 and hold at SS, TT and FF, 1,981 ports compared at each corner and 29 without timing) and ``check_gds``.
+``tpr_wb``'s passed the same four (``check_model`` 0.0 ps at every corner, 2,000 ports compared and 10
+without timing; ``check_abstract`` 2,013 of 2,013 pins and 842 top tracks open).
 
 Sign-off
 --------
@@ -209,6 +213,96 @@ Taking the clones' subtrees out removed 1,047 clock buffers and dummy loads from
 area is 252.5 um2 below run 28's; how much of that the tree gives was not measured apart. Every figure rests
 on the SRAM macros' typical-only views and is an estimate.
 
-``tpr_wb`` was held after its global route so that ``tpr``'s ECO route and sign-off ran first, and its detailed
-route began once ``tpr``'s sign-off had ended. Its routed result and sign-off are not in this record.
+``tpr_wb``'s whole sign-off ran with ``--record`` in the same clone, with its ``build/tpr_wb`` linked to the
+build folder and ``build/tpr`` to the base's for the ``[frozen]`` check. At a1c40ac it failed ``clocks`` only
+on the three pending rows of run 28's clock misses, under which nothing failed any longer; 2161ac5 took those
+rows out, with the row of ``check_port_clocks``, and the whole sign-off ran again on the same databases. Its
+own checks ran there too. ``.ci/run`` passed on 2161ac5 in a fresh clone with an empty ``HOME`` while the
+second sign-off ran (``ci: 8 passed, 0 failed``).
+
+.. code-block:: text
+
+   SIGNOFF PASS tpr_wb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   slack/setup/func/SS: 0.004609 ns (at least 0), u_arbiter.sum_q[33]$_SDFF_PN0_/QN to
+     u_arbiter.sum_q[186]$_SDFF_PN0_/D
+   slack/hold/func/FF: 0.007229 ns (at least 0), rst_n to reset_pin_n$_DFF_P_/D
+   slack/hold/scan_shift/FF: 0.007054 ns (at least 0), s_axil_wdata[22] to u_axil_regs.w_data[22]$_DFFE_PP_/D
+   clocks/port_skew/func/SS/clk: 0.042645 ns (at most 0.0588), u_order_table.head_read_index[1]$_SDFF_PN0_/CLK
+     at 0.4602, mean 0.4175; 0 of 2143 port registers over
+   clocks/port_skew/func/SS/axi_clk: 0.05675 ns (at most 0.1176), u_axil_regs.aw_address[3]$_DFFE_PP_/CLK at
+     0.4784, mean 0.4216; 0 of 163 port registers over
+   clocks/slew/func/TT: 50.352 ps (at most 60), u_axil_regs.s_axil_arready$_SDFF_PN0_/CLK; 0 of 10787 pins over
+   electrical/slew/func/SS: 0 pins over; worst _073815_/A 0.2552 ns (at most 0.32)
+   ir/drop/VDD: 2.24 % (at most 3), 14.1 mV at g_cluster[4].u_queue.u_memory.u_macro
+   ir/drop/VSS: 2.3405 % (at most 3), 14.7 mV at clkbuf_macro_30
+   frozen: ports, pins and outline, 0 changes each
+   coverage: 774 of 774 lines, 355 of 356 branches
+   check_scan_shift: pass scan_chains_shifted 16
+   check_four_state: pass unknown_control_outputs 0
+   check_cells: FAIL slvt_share_pct 3.5 utilization_pct 58.3
+   check_port_clocks: pass port_clock_offset_ps 56.7
+   check_m7_tracks: pass m7_top_track_shapes 0 m8_m9_signal_shapes 0
+
+``check_port_clocks`` reports the worst offset over both clocks, and 56.7 ps is that of the AXI4-Lite
+registers on ``axi_clk`` (limit 117.6 ps); on ``clk`` its worst is 42.6 ps at SS (``ord_``) and 26.0 ps at FF.
+The completion-cost registers (``cl_``) lie at 400.8 to 453.0 ps of insertion at SS, a spread of 52.2 ps
+against run 28's 85.3 ps. ``check_cells`` still fails on utilization, which stays in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tpr_wb``, sign-off
+     - Run 28
+     - Run 29
+   * - Setup at SS
+     - +7.3 ps
+     - +4.6 ps
+   * - Hold at FF, functional and scan shift
+     - +9.1 ps, +2.3 ps
+     - +7.2 ps, +7.1 ps
+   * - Worst slew at SS
+     - 245.7 ps
+     - 255.2 ps
+   * - Clock slew at TT
+     - 60.5 ps, fails
+     - 50.4 ps
+   * - Port registers about the mean arrival on ``clk``, SS, TT, FF
+     - 67.3 (fails), 47.5, 37.1 ps
+     - 42.6, 32.1, 26.0 ps
+   * - IR drop, VDD and VSS
+     - 2.28%, 2.24%
+     - 2.24%, 2.34%
+   * - Cell area, synthesized cells
+     - 11,973.1 um2, 75,134
+     - 11,753.3 um2, 75,834
+   * - Utilization, SLVT share (``check_cells``)
+     - 59.0%, 3.9%
+     - 58.3%, 3.5%
+   * - Power, wire length
+     - 141.9 mW, 723,312 um
+     - 139.7 mW, 717,187 um
+
+The worst setup path is the weighted pick, from one cluster's sum to another's, at +4.6 ps. Every figure rests
+on the SRAM macros' typical-only views and is an estimate. The sign-off recorded both revisions' figures in
+``signoff.csv``.
+
+Release bars
+------------
+
+``signoff run --release`` ran on ``tpr``'s final database in a folder of its own in the same clone, beside
+``tpr_wb``'s second sign-off, and passed with every recorded figure within its tolerance (``record``, 19 of
+19):
+
+.. code-block:: text
+
+   SIGNOFF PASS tpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run
+-------
+
+- The release bars on ``tpr_wb``.
+- ``make test_check_views`` and ``make test_check_model`` on either revision's views.
+- The run is not one ``make signoff`` of a single commit: each revision was built in a clean clone of its
+  build commit and signed off in a clean clone of a later commit with the same RTL and, for that revision,
+  the same flow.
 

@@ -273,13 +273,13 @@ the figure was not taken.
      - ``tpr`` 51.9%, ``tpr_wb`` 59.0% (``check_cells``)
    * - 29
      - intake reset fix, both revisions from synthesis with port clones that drive their registers
-     - ``tpr`` sign-off: SIGNOFF PASS; ``tpr_wb`` global route
-     - ``tpr`` +15.6 (sign-off), ``tpr_wb`` +10.1 (global route)
+     - sign-off: ``tpr`` SIGNOFF PASS; ``tpr_wb`` SIGNOFF PASS
+     - ``tpr`` +15.6, ``tpr_wb`` +4.6 (sign-off)
      - 0
-     - ``tpr`` +6.7 (sign-off, scan shift), ``tpr_wb`` +14.1 (global route)
+     - ``tpr`` +6.7, ``tpr_wb`` +7.1 (sign-off, scan shift)
      - 0 (global route, both)
-     - ``tpr`` 0 (sign-off)
-     - ``tpr`` 51.2% (``check_cells``)
+     - 0 (sign-off, both)
+     - ``tpr`` 51.2%, ``tpr_wb`` 58.3% (``check_cells``)
 
 Records
 -------

@@ -8,22 +8,21 @@ table emits API-order tokens to primitive reassembly. The block is implemented f
 the level `tpr`, with 20 SRAM macros. It ships in two revisions with one outline and one set of pins: the
 base revision `tpr` and the weighted-balancing revision `tpr_wb`, selected by `REVISION`.
 
-![routed layout of run 28, standard cells in green, filler cells left out](runs/img/tpr_run28_routed.png)
+![routed layout of run 29, standard cells in green, filler cells left out](runs/img/tpr_run29_routed.png)
 
-The picture of `tpr_wb` (run 28) is `runs/img/tpr_wb_run28_routed.png`.
+The picture of `tpr_wb` (run 29) is `runs/img/tpr_wb_run29_routed.png`.
 
 The specification, the interface, the integration notes, the design review, the models and the verification
 plan are in `doc/`, and the runs are recorded in `runs/`.
 
 ## Status
 
-The base revision `tpr` is **signed off** (run 29). The weighted-balancing revision `tpr_wb` is **not signed
-off** at the current RTL: its run 29 layout is past global route and not yet routed. The intake now drives
-`in_ready` low from the first `clk` edge that samples `rst_n` low, so no transfer is taken while the core
-reset is on its way (both revisions, commit 157212d), and run 29 rebuilds both revisions from synthesis. Its
-clock tree stage lets each port clock gate's clones drive their registers without a subtree of their own, cuts
-a clone's registers at gaps wider than a leaf, and holds each clock's port registers to a tolerance in
-proportion to its period (commits 9865355 to 1c4eecc).
+Both revisions are **signed off** at the current RTL (run 29). The intake drives `in_ready` low from the first
+`clk` edge that samples `rst_n` low, so no transfer is taken while the core reset is on its way (both
+revisions, commit 157212d), and run 29 rebuilt both revisions from synthesis. Its clock tree stage lets each
+port clock gate's clones drive their registers without a subtree of their own, cuts a clone's registers at
+gaps wider than a leaf, and holds each clock's port registers to a tolerance in proportion to its period
+(commits 9865355 to 1c4eecc).
 
 `tpr` was built in a clean clone of 037524e, whose clock tree is the same database as 1c4eecc's, and its whole
 sign-off and own checks ran in a clean clone of 9c8416e on that database. It gave SIGNOFF PASS (28 groups
@@ -31,13 +30,19 @@ passed) and passes every own check: setup +15.6 ps at SS, hold +6.7 ps at FF (sc
 slew or capacitance limit, clock slew 42.5 ps at TT, the port registers within 40.1 ps of the mean arrival at
 SS, IR drop 2.27% on `VDD` and 2.51% on `VSS`, 51.2% utilization, die 33,939 um2. Its views pass
 `check_abstract`, `check_views`, `check_model` (0.0 ps from flat timing at every timed port and corner) and
-`check_gds`. The release bars (`signoff run --release`) were not run on it. `tpr_wb`'s port registers lie
-within 34.5 ps on `clk` after global route, on placement parasitics.
+`check_gds`.
 
-Run 28's databases hold the RTL before the intake fix. There `tpr` gave SIGNOFF PASS, and `tpr_wb` failed
-`clocks` alone: a completion-cost register of cluster 5, whose clone of the completion gate served registers
-77 um apart, 67.3 ps from the mean at SS, and two pick-clock pins at 60.5 ps of slew at TT, behind a clock
-buffer placed 40 um from its registers.
+`tpr_wb` was built in a clean clone of 1c4eecc, and its whole sign-off and own checks ran in a clean clone of
+2161ac5 on that database, with the base's final database for the `[frozen]` check. It gave SIGNOFF PASS (29
+groups passed, the frozen ports, pins and outline among them): setup +4.6 ps at SS, hold +7.1 ps at FF (scan
+shift), no pin over its slew or capacitance limit, clock slew 50.4 ps at TT, the port registers within 42.6 ps
+of the mean arrival on `clk` and 56.7 ps on `axi_clk` (117.6 allowed) at SS, IR drop 2.24% on `VDD` and 2.34%
+on `VSS`, die 33,939 um2. It passes every own check but `check_cells`, whose utilization, 58.3% against 54%,
+stays open below. Its views pass the same four checks. Run 28's clock misses of `tpr_wb` (67.3 ps at a
+completion-cost register, 60.5 ps of clock slew) are met in run 29 by the clock tree above. The release bars
+(`signoff run --release`) passed on `tpr` in run 29 and were not yet run on `tpr_wb`'s run 29 databases. Both
+layouts come from the flow's stages alone, its ECO stages included: no ECO script or metal change outside the
+build was made for them, and the tree holds none that they leave unused.
 
 Releases 1.0 (commit b41200a, run 23) and 1.1 (commit 4aae237, run 26) were signed off with SIGNOFF PASS and
 the release bars on both revisions, and hold the RTL before the fixes of runs 28 and 29.
@@ -52,27 +57,27 @@ from the flow's own reports on estimated parasitics, as marked.
 
 | Target | Required | `tpr` | `tpr_wb` | Run |
 |---|---|---|---|---|
-| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +15.6 ps at SS (sign-off, run 29) | +7.3 ps at SS (sign-off, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
-| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +8.0 ps at FF in the functional mode, +6.7 ps at FF in scan shift (sign-off, run 29) | +9.1 ps at FF in the functional mode, +2.3 ps at FF in scan shift from `s_axil_aresetn` (sign-off, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
-| Slew, capacitance | Liberty's limits | none over; worst slew 248.5 ps at SS against 320 (sign-off, run 29) | none over; worst slew 245.7 ps at SS (sign-off, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
-| Clock slew | 60 ps at TT | 42.5 ps (sign-off, run 29) | 60.5 ps on 2 pins, fails (sign-off, run 28; pending) | 29 (`tpr`), 28 (`tpr_wb`) |
-| Port registers about the mean arrival | within 58.8 ps | 40.1 ps at SS, 29.3 at TT, 26.3 at FF (sign-off and `check_port_clocks`, run 29) | 67.3 ps at SS, fails (sign-off and `check_port_clocks`, run 28; pending), 47.5 at TT, 37.1 at FF | 29 (`tpr`), 28 (`tpr_wb`) |
-| Static IR drop | <= 3% per rail at SS | 2.27% VDD, 2.51% VSS (sign-off, run 29) | 2.28% VDD, 2.24% VSS (sign-off, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Setup in every mode and corner, 5% OCV | slack >= 0 at 1.176 ns | +15.6 ps at SS (sign-off, run 29) | +4.6 ps at SS (sign-off, run 29) | 29 |
+| Hold in every mode and corner | slack >= 0, 8 ps uncertainty | +8.0 ps at FF in the functional mode, +6.7 ps at FF in scan shift (sign-off, run 29) | +7.2 ps at FF in the functional mode, +7.1 ps at FF in scan shift (sign-off, run 29) | 29 |
+| Slew, capacitance | Liberty's limits | none over; worst slew 248.5 ps at SS against 320 (sign-off, run 29) | none over; worst slew 255.2 ps at SS (sign-off, run 29) | 29 |
+| Clock slew | 60 ps at TT | 42.5 ps (sign-off, run 29) | 50.4 ps (sign-off, run 29) | 29 |
+| Port registers about the mean arrival | within 58.8 ps | 40.1 ps at SS, 29.3 at TT, 26.3 at FF (sign-off and `check_port_clocks`, run 29) | 42.6 ps at SS, 32.1 at TT, 26.0 at FF on `clk`; 56.7 ps at SS on `axi_clk`, within 117.6 (sign-off and `check_port_clocks`, run 29) | 29 |
+| Static IR drop | <= 3% per rail at SS | 2.27% VDD, 2.51% VSS (sign-off, run 29) | 2.24% VDD, 2.34% VSS (sign-off, run 29) | 29 |
 | Sustained rate | >= 2,000 unsplit patches per kcycle | 2,000 | 2,000, and 2,000 with unequal weights | CI |
 | Intake to cluster port | <= 14 cycles | 13 | 13 | CI |
 | Outline | rectangle 1.3 times taller than wide, die <= 33,939 um2 | die 161.568 x 210.060 um, 33,939 um2 | same, pins identical to the base's | 10, 11 |
-| Utilization | `tpr_wb` at 54%, base near 50% | 51.2% (`check_cells`, run 29) | 59.0%, `check_cells` fails (run 28; 57.7% in run 26); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 29 (`tpr`), 28 (`tpr_wb`) |
+| Utilization | `tpr_wb` at 54%, base near 50% | 51.2% (`check_cells`, run 29) | 58.3%, `check_cells` fails (run 29; 59.0% in run 28, 57.7% in run 26); three attempts missed: -112 um2 by restructuring (run 18), -15 um2 without synthesis buffers (run 20), 50.1% after placement mapped for area but 275 ps short in the weighted pick (run 21) | 29 |
 | Placed instances | about 48,000 planned | 56,146 synthesized; 72,197 standard cells after global-route repair, 9,462 of them hold buffers (run 10); 69,323 after hold repair, 6,168 of them hold buffers (run 12) | 72,033 synthesized | 10, 12 |
 | Added logic of the final drop | about 8% | -- | +23.9% of cell area at synthesis, +19.4% after hold repair | 11 |
 | `SUB_LANES` | nearest the planned size, 2 to 6 | 2 | 2 | 10 |
-| Scan | 16 chains within 5%, shift through every chain | 16 chains shift through (`check_scan_shift`, final netlist of run 29) | 16 chains shift through (`check_scan_shift`, final netlist of run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
-| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 29) | none (`check_four_state`, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
-| SLVT share | <= 28% of cells | 2.6% (`check_cells`, run 29, final) | 3.9% (`check_cells`, run 28, final) | 29 (`tpr`), 28 (`tpr_wb`) |
-| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 29) | the same (`check_m7_tracks`, run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
-| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 29) | pass, frozen pins included (run 28) | 29 (`tpr`), 28 (`tpr_wb`) |
-| Coverage | 90% of lines and branches | 100% lines (743), 99.7% branches (330 of 331; sign-off, run 29) | 100% lines, 99.7% branches | CI |
+| Scan | 16 chains within 5%, shift through every chain | 16 chains shift through (`check_scan_shift`, final netlist of run 29) | the same (`check_scan_shift`, final netlist of run 29) | 29 |
+| Four-state control outputs after reset | none unknown | none (`check_four_state`, run 29) | none (`check_four_state`, run 29) | 29 |
+| SLVT share | <= 28% of cells | 2.6% (`check_cells`, run 29, final) | 3.5% (`check_cells`, run 29, final) | 29 |
+| Layers, top's M7 tracks | signals M1 to M7, every third M7 track free | no shape on a top track, no signal on M8 or M9 (`check_m7_tracks`, run 29) | the same (`check_m7_tracks`, run 29) | 29 |
+| Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 29) | pass, frozen pins included (run 29) | 29 |
+| Coverage | 90% of lines and branches | 100% lines (743), 99.7% branches (330 of 331; sign-off, run 29) | 100% lines (774), 99.7% branches (355 of 356; sign-off, run 29) | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23, 26, 28 and 29), release bars passed (runs 23 and 26) | SIGNOFF PASS (runs 19, 23, 25 and 26); run 28 fails `clocks` (pending); run 29 not yet routed | 28, 29 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23, 26, 28 and 29), release bars passed (runs 23, 26 and 29) | SIGNOFF PASS (runs 19, 23, 25, 26 and 29; run 28 failed `clocks`), release bars passed (runs 23 and 26) | 29 |
 
 | Run | Made by the scripts of | Record |
 |---|---|---|
@@ -90,7 +95,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | 26 | 183a7aa to the detailed route, ECO at b2edc4a, GDS at a8aec18, views at 4244f51; `tpr_wb` after global route at 4aae237: release 1.1 | 15d54bd, 91a56af |
 | 27 | `tpr`'s ECO from run 26's detailed route: 29dd174 (ECO route of the changed nets alone, failed), 73f00fd | 9347a54 |
 | 28 | `tpr` at 47f090c, `tpr_wb` at 3cb539f, each from a clean clone; sign-off at e9ef4cf | d00ee06 and the commit that lands its sign-off |
-| 29 | `tpr` at 037524e (RTL of 157212d; its clock tree is the same database at 1c4eecc), `tpr_wb` at 1c4eecc, each from a clean clone | the commit that lands this table and the records after it |
+| 29 | `tpr` at 037524e (RTL of 157212d; its clock tree is the same database at 1c4eecc), `tpr_wb` at 1c4eecc, each from a clean clone; sign-off of `tpr` at 9c8416e, of `tpr_wb` at 2161ac5 | 3cbcf77, and the commit that lands `tpr_wb`'s sign-off |
 | CI | every commit (`make ci`) | -- |
 
 ## Outline and RTL freeze
@@ -116,12 +121,8 @@ it will sit above 54% in this outline.
 
 ## Open
 
-- Run 29 is not finished for `tpr_wb`: its layout of the current RTL has not been routed or through sign-off.
-  It misses the port-register budget and the clock slew limit in run 28 (listed in `signoff/pending`); run
-  29's clock tree, built for those two causes, is judged on it so far only after global route, on placement
-  parasitics.
-- `tpr_wb` at 59.0% utilization against 54% in run 28, 57.7% in runs 25 and 26 and release 1.1, 58.0% in
-  release 1.0 (`check_cells` fails). Its added logic is 23.9% of the base's at synthesis, against the 8% on which the
+- `tpr_wb` at 58.3% utilization against 54% in run 29, 59.0% in run 28, 57.7% in runs 25 and 26 and release
+  1.1, 58.0% in release 1.0 (`check_cells` fails). Its added logic is 23.9% of the base's at synthesis, against the 8% on which the
   outline was sized, and the 54% allows 10,541 um2 of cells and taps beside the macros, against 11,825 um2 in
   run 19. Three attempts missed: two exact restructurings of the
   weighted pick, -112 um2 at synthesis (run 18); synthesis's fanout buffers removed before placement, -15 um2
@@ -130,7 +131,8 @@ it will sit above 54% in this outline.
   one-cycle weighted pick, whose delay-mapped logic is the difference.
 - No release was made by one `make signoff` of one commit from a clean clone since release 1.0. Run 26 ran
   each stage with the scripts that its stamp names, across 183a7aa to 4aae237. Run 28 built each revision in a
-  clean clone of its own RTL commit and ran sign-off in a third, with the same RTL and flow.
+  clean clone of its own RTL commit and ran sign-off in a third, with the same RTL and flow, and run 29 did
+  the same with a sign-off clone for each revision.
 - The ECO's buffer for a net that its slew repair leaves over the limit is placed at the centre of the
   over-limit loads. Since run 24 the finishing stage judges every pin's slew and capacitance on the extracted
   wires at SS, TT and FF and stops on any over its limit, but the ECO itself does not place the buffer again.
