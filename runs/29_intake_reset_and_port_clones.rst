@@ -289,20 +289,19 @@ on the SRAM macros' typical-only views and is an estimate. The sign-off recorded
 Release bars
 ------------
 
-``signoff run --release`` ran on ``tpr``'s final database in a folder of its own in the same clone, beside
-``tpr_wb``'s second sign-off, and passed with every recorded figure within its tolerance (``record``, 19 of
-19):
+``signoff run --release`` ran on each revision's final database in a folder of its own in the same clone,
+``tpr`` beside ``tpr_wb``'s second sign-off and ``tpr_wb`` after it, and each passed with every recorded
+figure within its tolerance (``record``, 19 of 19 and 20 of 20):
 
 .. code-block:: text
 
    SIGNOFF PASS tpr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tpr_wb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Not run
 -------
 
-- The release bars on ``tpr_wb``.
 - ``make test_check_views`` and ``make test_check_model`` on either revision's views.
 - The run is not one ``make signoff`` of a single commit: each revision was built in a clean clone of its
   build commit and signed off in a clean clone of a later commit with the same RTL and, for that revision,
   the same flow.
-

@@ -40,9 +40,9 @@ of the mean arrival on `clk` and 56.7 ps on `axi_clk` (117.6 allowed) at SS, IR 
 on `VSS`, die 33,939 um2. It passes every own check but `check_cells`, whose utilization, 58.3% against 54%,
 stays open below. Its views pass the same four checks. Run 28's clock misses of `tpr_wb` (67.3 ps at a
 completion-cost register, 60.5 ps of clock slew) are met in run 29 by the clock tree above. The release bars
-(`signoff run --release`) passed on `tpr` in run 29 and were not yet run on `tpr_wb`'s run 29 databases. Both
-layouts come from the flow's stages alone, its ECO stages included: no ECO script or metal change outside the
-build was made for them, and the tree holds none that they leave unused.
+(`signoff run --release`) passed on both revisions in run 29. Both layouts come from the flow's stages alone,
+its ECO stages included: no ECO script or metal change outside the build was made for them, and the tree holds
+none that they leave unused.
 
 Releases 1.0 (commit b41200a, run 23) and 1.1 (commit 4aae237, run 26) were signed off with SIGNOFF PASS and
 the release bars on both revisions, and hold the RTL before the fixes of runs 28 and 29.
@@ -77,7 +77,7 @@ from the flow's own reports on estimated parasitics, as marked.
 | Equivalence, structure, crossings, LVS, DRC, routing, grid | sign-off | pass (run 29) | pass, frozen pins included (run 29) | 29 |
 | Coverage | 90% of lines and branches | 100% lines (743), 99.7% branches (330 of 331; sign-off, run 29) | 100% lines (774), 99.7% branches (355 of 356; sign-off, run 29) | CI |
 | Mutants | 26 of 30 and 14 of 20 in control | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23, 26, 28 and 29), release bars passed (runs 23, 26 and 29) | SIGNOFF PASS (runs 19, 23, 25, 26 and 29; run 28 failed `clocks`), release bars passed (runs 23 and 26) | 29 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (runs 15, 17, 19, 23, 26, 28 and 29), release bars passed (runs 23, 26 and 29) | SIGNOFF PASS (runs 19, 23, 25, 26 and 29; run 28 failed `clocks`), release bars passed (runs 23, 26 and 29) | 29 |
 
 | Run | Made by the scripts of | Record |
 |---|---|---|
